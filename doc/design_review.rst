@@ -1,0 +1,123 @@
+.. ==========================================================================
+.. design_review.rst
+.. Findings of the plan's reviews and their tests
+.. ==========================================================================
+
+======================
+Design review findings
+======================
+
+The plan was reviewed against the requirements by readers who had no part in
+it. Each finding below gives the failing case, its severity, the fix now in the
+specification, and the testbench run or flow run that covers it. Runs named
+``test=...`` are runs of the top-level testbench.
+
+1. Findings
+===========
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A refill sent as all A beats then all B beats through an in-order
+       engine ends near cycle 512, and the unit runs at about 64 MACs per
+       cycle. Waiting for a completion before refilling costs 5 idle cycles
+       per swap (125.5 MACs per cycle).
+     - high
+     - One write holding register per macro, refills sent ahead as two A
+       beats then one B beat, first write released in the cycle after the
+       bank's last read, hand-over budgeted at 2 idle cycles.
+     - ``test=workload`` prints ``macs_per_cycle`` and fails when a
+       hand-over costs more than 4 idle MAC cycles.
+   * - DR-2
+     - MAC t0, slice read t0, MAC t1: the slice read waits at the queue head
+       for t0's write-back and the second MAC waits behind it, so the MAC
+       engine idles 5 to 7 cycles per output tile.
+     - high
+     - One pending slot per engine. Hazards are waited out in the slot, and
+       the scoreboard counts pending commands as earlier work.
+     - ``test=hazards`` asserts at most one idle MAC cycle between the two
+       MACs. ``test=workload`` changes accumulator tile every K loop.
+   * - DR-3
+     - With the packer's register doubling as the output register, a result
+       held for lack of credit is overwritten by the next row half.
+     - high
+     - The packer has its own assembly register, the output queue has a
+       bypass into the output register, and results reserve a queue entry
+       before they start.
+     - ``test=credits`` withholds credits at random and for long stretches
+       and asserts that ``link_out_valid`` never rises without a credit.
+   * - DR-4
+     - A single 8-to-1 select of 128 bits takes one tile per cycle, so a
+       column takes 8 cycles or values are dropped.
+     - medium
+     - The gather is two 64-bit halves with a select each, and a tile drives
+       its column pair on the half that the request names.
+     - ``test=slices`` reads every column of every accumulator tile and
+       asserts four cycles per back-to-back column result.
+   * - DR-5
+     - Loading the compute copy only while no readout is in flight never
+       happens under sustained readout, and a later ring write can tear the
+       232-bit capture.
+     - high
+     - Working table, held source register, shadow loaded at once,
+       activated at the first value of the next slice read, parameters
+       carried with the values.
+     - ``test=ring_table`` writes the ring in random and consecutive cycles
+       during sustained readout and checks every result against its
+       command's table.
+   * - DR-6
+     - A toggle handshake loses an update when ``rst_n`` alone clears one
+       side, and ``ring_rst_n`` alone makes the outcome depend on hidden
+       parity.
+     - high
+     - Four-phase level handshake. Each reset returns only its own side to
+       idle, and the interface states which table is in use after each.
+     - ``test=reset_ring`` resets each domain alone in each cycle of a
+       transfer, after odd and even numbers of commits, and both together.
+   * - DR-7
+     - A beat in the first cycle after ``rst_n`` rises is lost with its
+       credit, and ring flits during or just after ``ring_rst_n`` are dropped
+       with no way to refuse them.
+     - high
+     - Credits are granted only after the synchronized reset ends,
+       ``link_tx`` starts with none, ``rst_n`` resets both ends of the link,
+       and the ring has a stated quiet time.
+     - ``test=reset_link`` offers a beat in each of the first four cycles;
+       ``test=reset_ring`` sends flits in each ring cycle after the reset.
+   * - R2-1
+     - The two ends of the link synchronize ``rst_n`` separately. If the
+       cores' end leaves reset first and grants credits at once,
+       ``link_tx`` still in reset misses some of them for good.
+     - high
+     - Each end waits 8 cycles after its own reset before its first credit
+       pulse, and the ends leave reset within 4 cycles of each other.
+     - ``test=reset_link`` releases the cores' end up to 4 cycles before and
+       after the unit.
+   * - R2-3
+     - A commit that waits for a transfer copies the working table when the
+       crossing is free, so writes sent after it leak into the transferred
+       table.
+     - high
+     - The commit flit returns only after the compute domain has answered.
+       The master sends no write or commit to the node until then, and the
+       node refuses one that arrives.
+     - ``test=ring_table`` sends a write and a commit while a commit is held
+       and checks the refusals and the table in use.
+
+2. Cases found not to hold
+==========================
+
+The second review also reported that the link output budget omits the clock
+insertion delay of the unit's tree. The port budgets count from the mean clock
+arrival at the port registers, and the cluster's tree is balanced to the
+insertion delay that the integration notes give, so the delay is not part of the
+612 ps. The sign-off timing check holds the port registers to that convention.

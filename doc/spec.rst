@@ -1,0 +1,422 @@
+.. ==========================================================================
+.. spec.rst
+.. Orchid-MXU specification, floorplan and clocking
+.. ==========================================================================
+
+===========================
+Orchid-MXU specification
+===========================
+
+Orchid-MXU is the INT8 matrix accumulator unit of a four-core cluster. It
+computes 16x8 outer products of signed INT8 vectors into wrapping INT32
+accumulators at 128 multiply-accumulates (MACs) per cycle, and reads the
+accumulators out through a per-channel scaler as packed INT8 results. It runs at
+1.0625 GHz (941 ps) on ASAP7 and is hardened as two levels: the tile
+``mxu_tile``, placed eight times, and the top ``mxu_top``, which holds the tiles,
+four staging SRAMs and the unit's own logic. The ports, commands and results are
+specified in the Orchid-MXU interface document. This document gives the
+structure, the pipelines, the clocking, the budgets and the floorplan that the
+implementation is built to.
+
+1. Function and performance
+===========================
+
+The unit's targets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Target
+     - Figure
+   * - Compute clock ``clk``
+     - 941 ps
+     - ``period_ns``
+   * - Peak MAC rate
+     - 128 per cycle (136 GMAC/s)
+     -
+   * - Sustained MAC rate, workload of section 5
+     - at least 126 per cycle
+     - ``macs_per_cycle``
+   * - Readout rate
+     - 4 values per cycle
+     -
+   * - Row readout latency, uncontended
+     - at most 14 cycles
+     - ``row_latency_cycles``
+   * - Accumulator entries per tile
+     - 64 (32 to 96 accepted)
+     - ``ACC_ENTRIES``
+
+The figures ``macs_per_cycle`` and ``row_latency_cycles`` are measured by the
+testbench at the ports, in its ``workload`` and ``latency`` runs.
+
+2. Structure
+============
+
+2.1 Units
+---------
+
+Commands enter on the west edge, operands are staged in the SRAMs at the middle
+of the spine, feeders stream them east and west to the tiles, and readout flows
+back from the tiles through the gather, the scaler and the packer to the west
+edge. The units and their planned sizes are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 56 20
+
+   * - Unit
+     - Level
+     - Function
+     - Planned cells
+   * - ``link_rx``
+     - top
+     - Input register at the pins, 8-entry input queue, credit grant
+     - 4,500
+   * - ``link_tx``
+     - top
+     - 4-entry output queue with bypass, credit count, output register
+     - 1,200
+   * - ``cmd_seq``
+     - top
+     - Decode, in-order dispatch to three engines with one pending slot each,
+       scoreboard, output entry reservation
+     - 1,500
+   * - ``stage_mem``
+     - top
+     - Four SRAM wrappers, bank selection, one write holding register per
+       macro
+     - 600
+   * - ``feeder``
+     - top
+     - Bank multiplexer, A slicing (two elements per tile), B broadcast,
+       distribution registers
+     - 1,500
+   * - ``slice_gather``
+     - top
+     - Slice requests to the tiles, gather as two 64-bit halves with an
+       8-to-1 select each
+     - 1,300
+   * - ``scaler``
+     - top
+     - Four lanes of INT32 x UINT16, rounding shift, zero point, saturation;
+       active channel table
+     - 5,500
+   * - ``packer``
+     - top
+     - Assembly of INT8 values into 128-bit results with their tag
+     - 500
+   * - ``ring_node``
+     - top
+     - Ring protocol, working table, table crossing into ``clk``
+     - 1,400
+   * - ``mac_array``
+     - tile
+     - 16 signed 8x8 multipliers, two pipeline stages
+     - 9,000
+   * - ``acc_rf``
+     - tile
+     - ``ACC_ENTRIES`` x 32-bit register file, four ports, 16 accumulate
+       adders
+     - 15,000
+   * - tile I/O
+     - tile
+     - Registers at every tile pin
+     - 2,000
+
+2.2 Distribution of the accumulators
+------------------------------------
+
+An accumulator tile is 16 rows by 8 columns of INT32 values. Tile ``u_tile_i``
+holds rows ``2i`` and ``2i+1`` of every accumulator tile, receives A elements
+``2i`` and ``2i+1`` and all eight B elements, and performs 16 of the 128 MACs
+of each outer product. With ``ACC_ENTRIES`` = 64 each tile holds four
+accumulator tiles of 16 entries.
+
+The register file's accumulate ports read and write the 16 entries of one
+accumulator tile (512 bits) in one cycle, so outer products into one
+accumulator tile issue back to back. Its slice ports move four values (128 bits)
+per cycle. A row of eight values takes two cycles from one tile. A column of
+sixteen values takes four cycles, two tiles a cycle, and each tile drives its
+pair of values on the 64-bit half that the request names.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The unit has two clocks, listed below. They are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - Period
+     - Shift
+     - Loads
+   * - ``clk``
+     - 941 ps
+     - 10 ns
+     - Top logic, four SRAMs, eight tiles
+   * - ``ring_clk``
+     - 4.0 ns
+     - 10 ns
+     - ``ring_node`` ring side only
+
+``clk`` enters on the west edge. The top's tree drives its own registers, the
+four SRAM clock pins and the eight tile clock pins, and each tile has its own
+tree. The top's tree is balanced to the tiles' insertion delay from their timing
+views. ``ring_clk`` enters on the south edge.
+
+3.2 Modes
+---------
+
+The unit has two modes. In ``func`` both clocks run at their rated periods and
+``scan_en`` is low. In ``shift`` both clock ports run at 10 ns and ``scan_en``
+is high. Every clock gate is an integrated clock gate cell behind a wrapper,
+with its test enable on ``scan_en``, so every register clocks in ``shift``.
+
+3.3 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous at their pins and each is
+sampled by a two-flop synchronizer in its own domain. Every functional register
+resets synchronously from the synchronized reset, because no ASAP7 scan
+flip-flop has an asynchronous reset. The top sends the tiles a registered copy
+of the synchronized ``rst_n``, and each tile registers it once more at its pin.
+
+The minimum reset lengths follow from this chain. ``rst_n`` takes two cycles
+through the synchronizer and two more to reach the tiles' registers, and every
+pipeline of the unit is cleared by one active edge, so 8 cycles leave a margin
+of 4. ``ring_rst_n`` takes two ring cycles through its synchronizer and clears
+the ring side in one, so 4 ring cycles leave a margin of 1. The effect of each
+reset alone is given in the interface document, section 7.
+
+4. Pipelines
+============
+
+4.1 MAC path
+------------
+
+A MAC command streams one outer product per cycle. The address is registered
+into the streaming bank's macros, the read data is registered at the macros'
+pins, the feeder selects the bank and registers the operands for distribution,
+the tile registers them at its pins, multiplies in two stages and accumulates in
+the next cycle.
+
+4.2 Readout path
+----------------
+
+The row readout is budgeted at 12 cycles against the bound of 14, as listed
+below. The two spare cycles are for a distribution stage that layout may add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Step
+   * - 0
+     - Command on the link pins, registered at the edge
+   * - 1
+     - Decode and dispatch to the slice engine
+   * - 2, 3
+     - Slice request registered in the spine, then at the tile's pins
+   * - 4
+     - Register file read, registered at the tile's output
+   * - 5
+     - Gather select, registered
+   * - 6 to 9
+     - Scaler
+   * - 10
+     - Packer takes the first four values
+   * - 11
+     - Second four values merge into the link output register
+   * - 12
+     - Result on the pins
+
+4.3 Load path
+-------------
+
+A load beat leaves the input queue into a holding register of the macro that
+it writes. The A holding register writes two vectors in two cycles and the B
+holding register four vectors in four cycles. Refills are sent as two A beats
+followed by one B beat, so the A and B macros of a bank are written in the same
+cycles, one vector each per cycle.
+
+5. Sustained throughput
+=======================
+
+Requirement 8's workload runs MAC commands of 256 outer products from
+alternating banks into one accumulator tile, while 16-row slice reads of another
+accumulator tile run at four values per cycle. A bank refill is bound by the
+macros' single port, not by the link: it takes 256 write cycles on each macro of
+the bank, exactly the 256 cycles in which the other bank streams. The first
+write into a bank is released in the cycle after its last read, and the first
+read of a bank in the cycle after its last write. The hand-over between banks is
+budgeted at 2 idle MAC cycles, within the 4 per command that the target allows
+(128 x 256 / 260 = 126.0). The link then carries 192 operand beats, one MAC
+command and eight 16-row readout commands per 256 cycles, 79% of its capacity.
+
+6. Channel table crossing
+=========================
+
+Ring writes go to a working table in the ``ring_clk`` domain. A commit copies it
+into a held source register, which has no reset so that a ring reset cannot
+change data that the compute domain is capturing, and starts a four-phase level
+handshake. The request and the acknowledge each cross through a two-flop
+synchronizer. The compute domain copies the held table into its shadow copy
+while the request is high, which makes the table a qualified crossing, and
+returns with the acknowledge a flag that says whether it loaded the table. The
+ring side returns the commit flit with that status once the handshake is idle.
+
+The scaler makes the shadow copy active when the first values of the next slice
+read enter it, and the table's entries travel with each value through the
+scaler's stages. Each slice read therefore uses exactly one table.
+
+With ``clk`` at 941 ps and ``ring_clk`` at 4 ns, a request is high for at least
+one ring cycle, four ``clk`` cycles, and the compute domain sees it within
+three. A request that the ring side raised is therefore always seen.
+
+7. Timing budgets
+=================
+
+7.1 Conditions
+--------------
+
+Setup is judged at SS, 0.63 V, 100 C, and hold at SS and FF, with 5% OCV on
+cells and nets, 28 ps setup and 8 ps hold uncertainty. The SRAM macros have a
+typical view only and carry a 10% derate. Every figure that rests on them is an
+estimate.
+
+7.2 Top ports
+-------------
+
+The port budgets of the top count from the mean clock arrival at the port
+registers. The main paths are budgeted below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget
+   * - Link pin to input register
+     - 941 - 612 - 28 = 301 ps for buffering and wire, so the register is
+       within about 40 um of its pin, with no logic before it
+   * - Output register to link pin
+     - 301 ps less about 90 ps of clock-to-output, about 210 ps, so no logic
+       follows the register
+   * - Ring pin to register
+     - 4,000 - 1,800 - 28 = 2,172 ps
+   * - Input register to SRAM
+     - One cycle for about 180 um of wire and the write multiplexer
+   * - SRAM to feeder register
+     - 941 - 240 - 28 - setup, about 600 ps, so the register sits at the
+       macro's pin edge
+   * - Feeder register to tile input register
+     - One cycle for up to 230 um of buffered wire and a fan-out of eight
+       (B)
+
+Because the budgets count from the mean arrival at the port registers, the
+insertion delay of the unit's tree is not part of them. The cluster's tree must
+deliver its clock to the cores' link registers at the same time as the unit's
+tree delivers it to the link registers, and the integration notes give that
+insertion delay.
+
+7.3 Tile ports
+--------------
+
+Every tile input is captured by a register at its pin, and every output is
+driven by a register. The cycle between a top register and a tile register is
+split at the tile's pins, as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Tile port direction
+     - Outside delay
+     - Share
+   * - Input
+     - 550 ps max, 30 ps min
+     - The top's register and up to 230 um of buffered wire take 550 ps.
+       The tile keeps 941 - 550 - 28 = 363 ps from pin to register.
+   * - Output
+     - 550 ps max, 0 ps min
+     - The tile keeps 363 ps from register to pin. The top's wire and its
+       8-to-1 gather select take 550 ps.
+
+7.4 Accumulate loop
+-------------------
+
+The accumulate read, the addition of a 16-bit product into 32 bits and the
+write-back close in one cycle. The read select is decoded one stage early, so
+the loop holds a four-way AND-OR select, a 32-bit adder and the write
+multiplexer, about 600 ps at SS.
+
+8. Floorplan
+============
+
+8.1 Tile
+--------
+
+The tile's outline is a 3:2 rectangle sized from its synthesized cell area at
+54% utilization, with all pins on the long north edge, which faces the spine.
+At the planned 26,000 cells and about 0.14 um2 a cell, the core is
+3,640 / 0.54 = 6,740 um2, so the tile is about 100 x 67 um. Signals route on M1
+to M6. The outline of the implemented tile is derived from its measured area in
+the same way, and is recorded in the runs.
+
+8.2 Top
+-------
+
+Four tiles sit above and four below a horizontal spine. Tiles 0 to 3 sit above
+it, west to east, mirrored about the x axis so that their pins face down. Tiles
+4 to 7 sit below, unmirrored. The channels between tiles are 10 um wide, within
+the 12 um limit. The spine is 92 um tall, because the 84 um A macros stand
+upright in it with room for their halos. With four tiles of 100 um and three
+channels a row is 430 um, so the top is about 440 x 230 um, near 2:1.
+
+The spine is arranged by data flow. From west to east it holds the link
+registers and queues within 40 um of the west edge, the command sequencer, the
+scaler and the packer, then the macro cluster with the feeders and the gather at
+the spine's middle, and the east half of the distribution. The four macros
+stand in a row with their pin edges facing two feeder channels: A0 and A1 face
+each other across the A channel, and B0 stacked on B1 faces the B channel. The
+link pins occupy the spine's span of the west edge. The ring and scan pins sit
+on the south edge at the mouths of the channels between the lower tiles. The
+top routes signals on M1 to M7.
+
+9. Power grid
+=============
+
+Tiles use M1 and M2 rails with M5 and M6 straps and present their supplies as M6
+pins. The top adds M7 straps, which also reach the tiles' M6 pins, and an M8 and
+M9 mesh that carries the power. The static drop limit of 3% is shared as 1.0%
+inside the tile and 2.0% at the top, since the two add. IR analysis uses 6 mW
+for each 256x128 macro and 3.5 mW for each 256x64 macro.
+
+10. Test
+========
+
+The design is fully scanned with plain scan flip-flops, swapped in after the
+floorplan and stitched by location after a first global placement. Each tile
+has four chains. The top has sixteen chains at its pins. Top chains 0 to 13
+each hold two chains of one tile (tiles 0 to 6) and a share of the top's own
+``clk`` registers, chain 14 holds the four chains of tile 7, and chain 15 holds
+the ``ring_clk`` registers alone, so that no chain crosses between the clocks.
+No chain ends on the first stage of a synchronizer.
+
+11. Verification
+================
+
+A SystemVerilog reference model executes commands in link order, which is the
+specified outcome of every hazard. The self-checking testbench drives the ports
+of ``mxu_top`` as the cores and the ring master do, checks every result against
+the model, and has the twelve runs described in its own README. The design
+review's findings map to runs as the design review table shows.
