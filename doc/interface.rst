@@ -239,9 +239,9 @@ where ``A`` and ``B`` are the vectors of bank ``bank``, ``t`` is the accumulator
 tile, and the sum wraps to 32 bits. With ``flag`` set, the MAC returns a
 completion result (section 5.2) once its last product has been added.
 
-The accumulator tile count is ``ACC_ENTRIES``/16, so accumulator tiles 0 to 3
-exist in the planned configuration. Accumulator contents are unknown after
-power-up and are not changed by a reset. Software clears a tile before its first
+The accumulator tile count is ``ACC_ENTRIES``/16. The unit is built with
+``ACC_ENTRIES`` = 96, so accumulator tiles 0 to 5 exist. Accumulator contents
+are unknown after power-up and are not changed by a reset. Software clears a tile before its first
 MAC, with a zeroing slice write or a slice read with clear.
 
 4.4 Slice read
