@@ -1,0 +1,202 @@
+# ============================================================================
+# Makefile
+# Builds, lays out and checks the Orchid-MXU levels
+# ============================================================================
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+THREADS      ?= 6
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+include tools/tools.mk
+
+.PHONY: FORCE
+FORCE:
+
+# A stamp holds the hash of a step's inputs and is rewritten only when that
+# hash changes, so a step reruns when the content of an input changes and
+# not when only its date does.
+# $(call hash_inputs,FILES,SETTINGS)
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+json_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+KIT_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS   = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+LIB_GROUPS = AO INVBUF OA SEQ SIMPLE
+LIB_DIR    = build/synth/lib
+
+# Run-time copies of the Liberty files, unpacked. RVT comes first, because
+# the first file sets the units.
+kit_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,$(LIB_GROUPS),\
+	$(patsubst %.gz,%,$(addprefix $(LIB_DIR)/,$(notdir \
+	$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))))
+
+SLOW_LIBS  = $(call kit_libs,SS)
+FAST_LIBS  = $(call kit_libs,FF)
+SYNTH_LIBS = $(SLOW_LIBS)
+
+$(LIB_DIR)/%.lib: | $(LIB_DIR)
+	@if [ -f $(KIT_LIB_DIR)/$*.lib.gz ]; then gunzip -c $(KIT_LIB_DIR)/$*.lib.gz > $@; \
+	 else cp $(KIT_LIB_DIR)/$*.lib $@; fi
+
+$(LIB_DIR):
+	mkdir -p $@
+
+.PHONY: libs
+libs: $(SLOW_LIBS) $(FAST_LIBS)
+
+# ============================================================================
+# Tile synthesis
+# ============================================================================
+
+TILE_FILES       = $(call json_files,designs/mxu_tile.json)
+TILE_SDC         = constraints/mxu_tile_func.sdc
+
+TILE_SYNTH       = build/synth/mxu_tile
+TILE_NETLIST     = $(TILE_SYNTH)/mxu_tile.v
+
+# The tile is built with the RTL's own parameter values.
+$(TILE_SYNTH)/inputs.hash: $(TILE_FILES) $(TILE_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(TILE_NETLIST): $(TILE_SYNTH)/inputs.hash | $(SLOW_LIBS)
+	$(call synthesize,mxu_tile,$(TILE_SYNTH),$(TILE_FILES),$(TILE_SDC))
+	python3 scripts/vt_share.py $@ > $(TILE_SYNTH)/vt_share.txt
+
+.PHONY: synth-tile
+synth-tile: $(TILE_NETLIST)
+	@grep -i -E 'cells|area|slack' $(TILE_SYNTH)/results.txt || true
+	@cat $(TILE_SYNTH)/vt_share.txt
+
+# Trial sizes of the register file, one folder each (make synth-tile-trial
+# ACC_ENTRIES=80). The default of the parameter stays in the RTL.
+ACC_ENTRIES ?= 64
+TRIAL_SYNTH  = build/synth/mxu_tile_acc$(ACC_ENTRIES)
+
+build/synth/mxu_tile_acc%/inputs.hash: $(TILE_FILES) $(TILE_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call hash_inputs,$(filter-out FORCE,$^),ACC_ENTRIES=$*)
+
+build/synth/mxu_tile_acc%/mxu_tile.v: build/synth/mxu_tile_acc%/inputs.hash | $(SLOW_LIBS)
+	$(call synthesize,mxu_tile,$(@D),$(TILE_FILES),$(TILE_SDC),ACC_ENTRIES=$*)
+	python3 scripts/vt_share.py $@ > $(@D)/vt_share.txt
+
+.PHONY: synth-tile-trial
+synth-tile-trial: $(TRIAL_SYNTH)/mxu_tile.v
+	@grep -i -E 'cells|area|slack' $(TRIAL_SYNTH)/results.txt || true
+	@cat $(TRIAL_SYNTH)/vt_share.txt
+
+# ============================================================================
+# Tile layout to placement
+# ============================================================================
+
+TILE_DIR    = build/tile
+TILE_COMMON = flow/tile/settings.tcl flow/common/open_stage.tcl flow/common/report_stage.tcl \
+              $(TILE_SDC) tools/tools.mk
+
+# Paths for the stage scripts. Settings of the tile itself are in
+# flow/tile/settings.tcl.
+$(TILE_DIR)/%: export LAYOUT_TOP     = mxu_tile
+$(TILE_DIR)/%: export LAYOUT_DIR     = $(TILE_DIR)
+$(TILE_DIR)/%: export LAYOUT_SDC     = $(TILE_SDC)
+$(TILE_DIR)/%: export LAYOUT_LIBS    = $(SLOW_LIBS)
+$(TILE_DIR)/%: export LAYOUT_LEFS    = $(TECH_LEF) $(CELL_LEFS)
+$(TILE_DIR)/%: export PLATFORM_DIR  := $(PLATFORM_DIR)
+
+# $(call tile_stage,STAGE,PREVIOUS_OUTPUT,EXTRA_SCRIPTS)
+define tile_stage
+$(TILE_DIR)/$(1).hash: $(2) flow/tile/$(1).tcl $(3) $(TILE_COMMON) FORCE
+	$$(call hash_inputs,$$(filter-out FORCE,$$^),THREADS=$(THREADS))
+
+$(TILE_DIR)/$(1).odb: $(TILE_DIR)/$(1).hash
+	@mkdir -p $(TILE_DIR)/logs $(TILE_DIR)/reports
+	LAYOUT_STAGE=$(1) LAYOUT_INPUT=$(2) $$(call layout,flow/tile/$(1).tcl,$(TILE_DIR)/logs/$(1).log)
+	@cat $(TILE_DIR)/reports/$(1).txt
+endef
+
+$(eval $(call tile_stage,1_floorplan,$(TILE_NETLIST),flow/tile/pdn.tcl flow/tile/pins.tcl))
+$(eval $(call tile_stage,2_scan_swap,$(TILE_DIR)/1_floorplan.odb,flow/common/scan_swap.tcl))
+$(eval $(call tile_stage,3_place_initial,$(TILE_DIR)/2_scan_swap.odb))
+$(eval $(call tile_stage,4_scan_stitch,$(TILE_DIR)/3_place_initial.odb,flow/common/scan_stitch.tcl))
+$(eval $(call tile_stage,5_place,$(TILE_DIR)/4_scan_stitch.odb))
+$(eval $(call tile_stage,6_repair,$(TILE_DIR)/5_place.odb))
+$(eval $(call tile_stage,7_detail,$(TILE_DIR)/6_repair.odb))
+
+.PHONY: floorplan-tile place-tile
+floorplan-tile: $(TILE_DIR)/1_floorplan.odb
+place-tile: $(TILE_DIR)/7_detail.odb
+	@column -t -s $$'\t' $(TILE_DIR)/reports/summary.tsv
+
+# ============================================================================
+# Tile checks
+# ============================================================================
+
+.PHONY: check-tile-floorplan
+TILE_CHECK_DB ?= $(TILE_DIR)/7_detail.odb
+
+check-tile-floorplan: $(TILE_DIR)/7_detail.odb
+	CHECK_DB=$(TILE_CHECK_DB) \
+	  $(call layout,scripts/check_tile_floorplan.tcl,$(TILE_DIR)/logs/check_floorplan.log) ; \
+	  status=$$?; cat $(TILE_DIR)/reports/check_floorplan.txt; exit $$status
+
+# Equivalence of a tile netlist with the RTL, with scan_en held low and the
+# scan outputs taken off both. The checker works in the real folder, with its
+# inputs one folder below.
+# $(call tile_equivalence,NETLIST,WORK_DIR)
+define tile_equivalence
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(call reference,mxu_tile,$(2)/in/reference.v,$(TILE_FILES),,scan_out)
+	python3 flow/common/drop_ports.py scan_out < $(1) > $(2)/in/netlist.v
+	cp -r $(TILE_SYNTH)/stages $(2)/in/stages
+	$(call equivalence_job,$(2)/job.yaml,mxu_tile,in/reference.v,in/netlist.v,in/stages,'clk',scan_en: 0)
+	$(call equivalence,$(2),job.yaml)
+endef
+
+.PHONY: equiv-tile equiv-tile-placed
+equiv-tile: $(TILE_NETLIST)
+	$(call tile_equivalence,$(TILE_NETLIST),$(TILE_DIR)/equivalence)
+
+equiv-tile-placed: $(TILE_DIR)/7_detail.odb
+	$(call tile_equivalence,$(TILE_DIR)/7_detail.v,$(TILE_DIR)/equivalence_placed)
+
+# ============================================================================
+# Tile sign-off
+# ============================================================================
+
+SIGNOFF_TIMEOUT ?= 3600
+signoff_tile = timeout $(SIGNOFF_TIMEOUT) signoff run signoff/mxu_tile.toml -j $(THREADS)
+
+.PHONY: signoff-tile-validate signoff-tile-design signoff-tile-bench signoff-tile-early
+signoff-tile-validate:
+	signoff validate signoff/mxu_tile.toml
+
+signoff-tile-design:
+	$(signoff_tile) --only lock,design --out build/signoff_tile_design
+
+signoff-tile-bench:
+	$(signoff_tile) --only bench --out build/signoff_tile_bench
+
+signoff-tile-early: $(TILE_DIR)/7_detail.odb
+	$(signoff_tile) --early $(TILE_DIR)/7_detail.def --out build/signoff_tile_early
+
+# ============================================================================
+# Top
+# ============================================================================
+
+-include flow/top/top.mk

@@ -1,0 +1,72 @@
+{
+  "top": "mxu_tile",
+  "files": [
+    "rtl/mxu_clock_gate.sv",
+    "rtl/mac_array.sv",
+    "rtl/acc_rf.sv",
+    "rtl/mxu_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "mxu_top_tb",
+    "files": [
+      "rtl/mxu_reset_sync.sv",
+      "rtl/mxu_sync.sv",
+      "rtl/stage_sram_256x128.sv",
+      "rtl/stage_sram_256x64.sv",
+      "rtl/stage_mem.sv",
+      "rtl/link_rx.sv",
+      "rtl/link_tx.sv",
+      "rtl/load_lane.sv",
+      "rtl/load_engine.sv",
+      "rtl/mac_engine.sv",
+      "rtl/slice_engine.sv",
+      "rtl/cmd_seq.sv",
+      "rtl/feeder.sv",
+      "rtl/slice_gather.sv",
+      "rtl/scaler.sv",
+      "rtl/packer.sv",
+      "rtl/ring_node.sv",
+      "rtl/mxu_top.sv",
+      "tb/models/fakeram_256x128.sv",
+      "tb/models/fakeram_256x64.sv",
+      "model/mxu_model.sv",
+      "tb/mxu_top_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_tile_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=hazards",
+      "+test=slices",
+      "+test=credits",
+      "+test=scaler",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=reset_link",
+      "+test=reset_ring",
+      "+test=ring_table"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mxu_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mxu_tile_func.sdc"
+    ]
+  },
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
