@@ -9,7 +9,7 @@ module acc_rf #(
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
-  input  logic [ACC_ENTRIES/16-1:0] acc_select,
+  input  logic [ACC_ENTRIES-1:0]    acc_select,
   input  logic [255:0]              product,
   input  logic                      write_valid,
   input  logic [2:0]                write_acc,
@@ -51,7 +51,7 @@ module acc_rf #(
     always_comb begin
       current = '0;
       for (int tile = 0; tile < TILES; tile++)
-        current = current | ({32{acc_select[tile]}} & entry[16*tile + lane]);
+        current = current | ({32{acc_select[16*tile + lane]}} & entry[16*tile + lane]);
     end
 
     assign sum[32*lane +: 32] = current + 32'(signed'(product[16*lane +: 16]));
@@ -99,7 +99,7 @@ module acc_rf #(
 
         assign write_hit = write_tile[tile] & (write_column ? (write_index == 3'(col))
                                                             : (write_index[0] == 1'(row)) & (write_half == 1'(col / 4)));
-        assign enable    = acc_select[tile] | write_hit;
+        assign enable    = acc_select[16*tile + LANE] | write_hit;
 
         mxu_clock_gate u_gate (
           .clk       (clk),
@@ -109,7 +109,7 @@ module acc_rf #(
         );
 
         always_ff @(posedge clk_entry) begin
-          value <= acc_select[tile] ? sum[32*LANE +: 32] : write_value[32*LANE +: 32];
+          value <= acc_select[16*tile + LANE] ? sum[32*LANE +: 32] : write_value[32*LANE +: 32];
         end
 
         assign entry[16*tile + LANE] = value;

@@ -13,7 +13,7 @@ module mac_array #(
   input  logic [2:0]       in_acc,
   input  logic [15:0]      in_a,
   input  logic [63:0]      in_b,
-  output logic [TILES-1:0] acc_select,
+  output logic [16*TILES-1:0] acc_select,
   output logic [255:0]     product
 );
 
@@ -24,7 +24,7 @@ module mac_array #(
   logic [191:0]     partial_low_next;
   logic [191:0]     partial_high_next;
   logic [255:0]     product_next;
-  logic [TILES-1:0] acc_select_next;
+  logic [16*TILES-1:0] acc_select_next;
   logic             clk_stage1;
   logic             clk_stage2;
 
@@ -85,9 +85,13 @@ module mac_array #(
   // ---------------------------------------------------------------------------
 
   // The one-hot select is registered here, a cycle ahead of the accumulate,
-  // to keep the decode out of the register file's one-cycle loop.
+  // to keep the decode out of the register file's one-cycle loop. Each lane
+  // gets its own copy, because a single register per tile drove over 1,300
+  // loads and its buffer tree alone took a third of the loop.
   for (genvar tile = 0; tile < TILES; tile++) begin : g_select
-    assign acc_select_next[tile] = valid_s1 & (acc_s1 == 3'(tile));
+    for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+      assign acc_select_next[16*tile + lane] = valid_s1 & (acc_s1 == 3'(tile));
+    end
   end
 
   mxu_clock_gate u_gate_stage2 (

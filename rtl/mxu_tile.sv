@@ -53,7 +53,7 @@ module mxu_tile #(
   logic             clk_mac_pin;
   logic             clk_sw_pin;
   logic             clk_sr_pin;
-  logic [TILES-1:0] acc_select;
+  logic [ACC_ENTRIES-1:0] acc_select;
   logic [255:0]     product;
 
   // Chains are stitched in layout
