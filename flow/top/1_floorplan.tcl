@@ -1,0 +1,122 @@
+# ============================================================================
+# 1_floorplan.tcl
+# Outline, tiles, staging macros, taps, pins and grid
+# ============================================================================
+
+source flow/common/open_stage.tcl
+source flow/common/report_stage.tcl
+
+set platform $::env(PLATFORM_DIR)
+set block [ord::get_db_block]
+set site_width 0.054
+set row_height 0.270
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The outline follows from the tile's own outline. Four tiles and three 10 um
+# channels make a row, and the 92 um spine leaves 4 um above and below the
+# 84 um A macros for their halos.
+set tile_master  [[ord::get_db] findMaster mxu_tile]
+set tile_width   [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height  [ord::dbu_to_microns [$tile_master getHeight]]
+set channel      [expr {round(10.0 / $site_width) * $site_width}]
+set edge_x       [expr {round(5.0 / $site_width) * $site_width}]
+set edge_y       [expr {8 * $row_height}]
+set spine        [expr {341 * $row_height}]
+set die_width    [expr {4 * $tile_width + 3 * $channel + 2 * $edge_x}]
+set die_height   [expr {ceil((2 * $tile_height + $spine + 2 * $edge_y) / $row_height) * $row_height}]
+set spine_bottom [expr {$edge_y + $tile_height}]
+set spine_top    [expr {$spine_bottom + $spine}]
+
+# The core stands 1.08 um inside the die so that the outer rails stay in it.
+set core_x [expr {20 * $site_width}]
+set core_y [expr {4 * $row_height}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $core_y [expr {$die_width - $core_x}] [expr {$die_height - $core_y}]]
+source $platform/openRoad/make_tracks.tcl
+puts [format "Outline %.3f x %.3f um, spine %.3f to %.3f um" $die_width $die_height $spine_bottom $spine_top]
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+
+# Upper tiles are mirrored about the x axis so that their pins face the spine.
+for {set column 0} {$column < 4} {incr column} {
+    set x [expr {$edge_x + $column * ($tile_width + $channel)}]
+    place_macro -macro_name u_tile_$column -location [list $x $spine_top] -orientation MX
+    place_macro -macro_name u_tile_[expr {$column + 4}] -location [list $x $edge_y] -orientation R0
+}
+
+# ----------------------------------------------------------------------------
+# Staging macros
+# ----------------------------------------------------------------------------
+
+# Every pin of a macro lies on its west edge, so MY turns the pins east.
+# A0 and A1 face each other across the A channel at the middle of the spine,
+# and B0 stacked on B1 faces the B channel east of them.
+proc staging_macro {master bank} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master
+            && [regexp "g_bank\\W*${bank}\\W" [$inst getName]]} {
+            return [$inst getName]
+        }
+    }
+    error "no $master in bank $bank"
+}
+
+set a_master   [[ord::get_db] findMaster fakeram_256x128]
+set b_master   [[ord::get_db] findMaster fakeram_256x64]
+set a_width    [ord::dbu_to_microns [$a_master getWidth]]
+set a_height   [ord::dbu_to_microns [$a_master getHeight]]
+set b_height   [ord::dbu_to_microns [$b_master getHeight]]
+set a_channel  [expr {round(20.0 / $site_width) * $site_width}]
+set macro_gap  [expr {round(4.0 / $site_width) * $site_width}]
+set middle_x   [expr {round($die_width / 2 / $site_width) * $site_width}]
+set macro_y    [expr {round(($spine_bottom + ($spine - $a_height) / 2) / $row_height) * $row_height}]
+set a0_x       [expr {$middle_x - $a_channel / 2 - $a_width}]
+set a1_x       [expr {$middle_x + $a_channel / 2}]
+set b_x        [expr {$a1_x + $a_width + $macro_gap}]
+
+place_macro -macro_name [staging_macro fakeram_256x128 0] -location [list $a0_x $macro_y] -orientation MY
+place_macro -macro_name [staging_macro fakeram_256x128 1] -location [list $a1_x $macro_y] -orientation R0
+place_macro -macro_name [staging_macro fakeram_256x64 1]  -location [list $b_x $macro_y] -orientation MY
+place_macro -macro_name [staging_macro fakeram_256x64 0]  -location [list $b_x [expr {$macro_y + $b_height}]] -orientation MY
+
+# ----------------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------------
+
+# The channels between the tiles carry the ring and scan wires up from the
+# south edge, so the placer keeps logic out of them where it can.
+for {set column 0} {$column < 3} {incr column} {
+    foreach row {0 4} {
+        set west [[$block findInst u_tile_[expr {$row + $column}]] getBBox]
+        set east [[$block findInst u_tile_[expr {$row + $column + 1}]] getBBox]
+        set blockage [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+        $blockage setSoft
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+
+# Rows stop 2 um short of every tile and macro, which is the cells' halo.
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 2 \
+    -halo_width_y 2
+
+# ----------------------------------------------------------------------------
+# Pins and grid
+# ----------------------------------------------------------------------------
+
+source flow/top/pins.tcl
+source flow/top/pdn.tcl
+
+write_db $layout_dir/$stage.odb
+report_stage $layout_dir $stage 0

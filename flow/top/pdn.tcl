@@ -1,0 +1,57 @@
+# ============================================================================
+# pdn.tcl
+# Power grid of the top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard cell grid and mesh
+# ----------------------------------------------------------------------------
+
+# Rails and M5/M6 straps feed the spine's cells. M7 straps cross the tiles
+# and the macros, and M8 and M9 carry the supply across the die.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 4.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 4.000
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default cut arrays between M6 and M7, and between M8 and M9, break the
+# via spacing rules of the kit, so their pitch is set by hand.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+
+# The tiles present their supplies as M6 pins, which the M7 straps reach.
+define_pdn_grid -name tiles -macro -cells mxu_tile -voltage_domains CORE
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# ----------------------------------------------------------------------------
+# Staging macros
+# ----------------------------------------------------------------------------
+
+# The macros' supplies are M4 stripes, which the M5 straps cross.
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64} \
+    -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
