@@ -326,8 +326,10 @@ slice read of rows has an odd count, its last result holds one row in bits 63:0
 and zeros above. The results of one slice read are returned in order, and those
 of successive slice reads in command order.
 
-A row readout result leaves the unit at most 14 cycles after its command is on
-the link, when there is no other traffic and a result credit is held.
+The first result of a slice read of rows leaves the unit at most 14 cycles
+after the command's cycle on the link, when there is no other traffic and a
+result credit is held. That result holds one row for a read of one row and two
+rows otherwise.
 
 5.2 Completion results
 ----------------------
@@ -351,8 +353,9 @@ MAC that asks for completion wait, and no result is lost or repeated.
 ---------
 
 The ring is a daisy chain. A flit is transferred in each ring cycle in which
-``ring_in_valid`` is high. Every flit leaves on ``ring_out_data`` one or more
-ring cycles later, in order except as section 6.4 says. The fields are given
+``ring_in_valid`` is high. The node registers the flit at its input pins and
+again at its output pins, so a flit sampled at ring edge ``k`` leaves on
+``ring_out_data`` from edge ``k+2``, in order except as section 6.4 says. The fields are given
 below.
 
 .. list-table::
@@ -386,8 +389,8 @@ below.
        7:0
 
 A flit for another node, or with a status other than 0, is forwarded
-unchanged in the next ring cycle. A request to this node is served and
-forwarded with its status set, as follows:
+unchanged. A request to this node is served and forwarded with its status set,
+with the same delay, as follows:
 
 .. list-table::
    :header-rows: 1
@@ -493,9 +496,12 @@ when the unit counts it in every order of release. Beats that arrive before
 the first credit, or without a credit, are discarded.
 
 After ``rst_n`` alone the reset table is in use. A commit whose transfer is
-open when ``rst_n`` ends, or that arrives while the compute domain is in reset,
-returns with status 2, and the master commits again. A commit that returned with
-status 1 before ``rst_n`` has no effect after it.
+still open when the compute domain leaves reset returns with status 2. A commit
+that returned with status 1 before ``rst_n`` rose, or within 4 ring cycles after
+it rose, may have been undone by the reset, because the two domains see the
+reset at different times. The master therefore commits again once ``rst_n`` has
+been high for 4 ring cycles, and the status of that commit, and of every later
+one, is exact.
 
 The ring node ignores flits while it is in reset and sends none. The master
 sends nothing to the ring until 4 ring cycles after ``ring_rst_n`` rises. A
