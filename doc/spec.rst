@@ -46,7 +46,7 @@ The unit's targets are listed below.
      - at most 14 cycles
      - ``row_latency_cycles``
    * - Accumulator entries per tile
-     - 64 (32 to 96 accepted)
+     - 96 (32 to 96 accepted)
      - ``ACC_ENTRIES``
 
 The figures ``macs_per_cycle`` and ``row_latency_cycles`` are measured by the
@@ -132,8 +132,48 @@ edge. The units and their planned sizes are given below.
 An accumulator tile is 16 rows by 8 columns of INT32 values. Tile ``u_tile_i``
 holds rows ``2i`` and ``2i+1`` of every accumulator tile, receives A elements
 ``2i`` and ``2i+1`` and all eight B elements, and performs 16 of the 128 MACs
-of each outer product. With ``ACC_ENTRIES`` = 64 each tile holds four
-accumulator tiles of 16 entries.
+of each outer product. Each tile holds ``ACC_ENTRIES``/16 accumulator tiles of
+16 entries.
+
+``ACC_ENTRIES`` was set from trial synthesis of the tile, as the value in 32 to
+96 whose cell count comes nearest the estimate of 26,000. The counts are below.
+The register file needs no write multiplexer, because each entry has its own
+clock gate, so the tile is smaller than planned at every size. The unit is
+built with 96 entries, six accumulator tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - ``ACC_ENTRIES``
+     - Tile cells
+     - Area (um2)
+     - Accumulator tiles
+   * - 32
+     - 9,755
+     - 1,520.7
+     - 2
+   * - 48
+     - 11,416
+     - 1,788.1
+     - 3
+   * - 64
+     - 14,062
+     - 2,176.2
+     - 4
+   * - 80
+     - 15,487
+     - 2,450.3
+     - 5
+   * - 96
+     - 17,754
+     - 2,797.4
+     - 6
+
+These counts come from the first synthesis of the tile, recorded in the runs.
+A later change gave each accumulate lane its own copy of the tile select, which
+removed the select's buffer tree and brought the 96-entry tile to 16,457
+cells.
 
 The register file's accumulate ports read and write the 16 entries of one
 accumulator tile (512 bits) in one cycle, so outer products into one
@@ -356,8 +396,9 @@ split at the tile's pins, as below.
 
 The accumulate read, the addition of a 16-bit product into 32 bits and the
 write-back close in one cycle. The read select is decoded one stage early, so
-the loop holds a four-way AND-OR select, a 32-bit adder and the write
-multiplexer, about 600 ps at SS.
+the loop holds a six-way AND-OR select, a 32-bit adder and a two-way write
+multiplexer, about 600 ps at SS. Each of the 16 lanes has its own copy of the
+registered select, so no select drives more than one lane's entries.
 
 8. Floorplan
 ============
@@ -367,10 +408,13 @@ multiplexer, about 600 ps at SS.
 
 The tile's outline is a 3:2 rectangle sized from its synthesized cell area at
 54% utilization, with all pins on the long north edge, which faces the spine.
-At the planned 26,000 cells and about 0.14 um2 a cell, the core is
-3,640 / 0.54 = 6,740 um2, so the tile is about 100 x 67 um. Signals route on M1
-to M6. The outline of the implemented tile is derived from its measured area in
-the same way, and is recorded in the runs.
+At the planned 26,000 cells and about 0.14 um2 a cell, the core would be
+3,640 / 0.54 = 6,740 um2, about 100 x 67 um. The implemented tile is derived
+the same way from its synthesized cell area of 2,741.8 um2: the core is
+2,741.8 / 0.54 = 5,077 um2, and a 3:2 rectangle of that area is 87.3 x 58.2 um.
+Snapped to the 0.054 um site and the 0.270 um row, the tile's outline is
+87.102 x 58.050 um, 5,056.3 um2, so the starting utilization is 54.2%. Signals
+route on M1 to M6.
 
 8.2 Top
 -------
@@ -418,5 +462,5 @@ No chain ends on the first stage of a synchronizer.
 A SystemVerilog reference model executes commands in link order, which is the
 specified outcome of every hazard. The self-checking testbench drives the ports
 of ``mxu_top`` as the cores and the ring master do, checks every result against
-the model, and has the twelve runs described in its own README. The design
+the model, and has the eleven runs described in its own README. The design
 review's findings map to runs as the design review table shows.
