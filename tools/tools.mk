@@ -15,6 +15,7 @@ POPPY     ?= poppy
 # Every run has a time limit, in seconds.
 SYNTH_TIMEOUT  ?= 1800
 LAYOUT_TIMEOUT ?= 3600
+SIM_TIMEOUT    ?= 900
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -81,3 +82,20 @@ EQUIVALENCE_TIMEOUT ?= 3600
 # The checker refuses paths through symbolic links, so it runs in the real
 # folder. $(call equivalence,WORK_DIR,JOB)
 equivalence = cd $$(realpath $(1)) && timeout $(EQUIVALENCE_TIMEOUT) $(EQCHECK) --config $(2)
+
+# ----------------------------------------------------------------------------
+# Gate-level simulation
+# ----------------------------------------------------------------------------
+
+# Four-state simulation of a netlist with the kit's cell models, timing
+# checks and paths off. It fails on $$error.
+# $(call gate_simulation,FILE_LIST,TOP,LOG)
+gate_simulation = timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) > $(3) 2>&1 \
+	|| { tail -n 20 $(3); false; }
+
+# ----------------------------------------------------------------------------
+# Programs checked by CI
+# ----------------------------------------------------------------------------
+
+# They come with the machine, and CI fails where one is missing.
+TOOL_PROGRAMS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY)
