@@ -8,6 +8,8 @@ SHELL := /bin/bash
 
 THREADS      ?= 6
 FLOW_HOME    ?= /opt/orfs/flow
+KLAYOUT      ?= klayout
+OPENROAD     ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 comma := ,
@@ -138,6 +140,72 @@ $(eval $(call tile_stage,5_place,$(TILE_DIR)/4_scan_stitch.odb))
 $(eval $(call tile_stage,6_repair,$(TILE_DIR)/5_place.odb))
 $(eval $(call tile_stage,7_detail,$(TILE_DIR)/6_repair.odb))
 
+# ============================================================================
+# Tile layout from the clock tree to GDS
+# ============================================================================
+
+# The kit ships its SIMPLE RVT FF Liberty twice, as 211120 and as 250407
+# with the same content, and the second copy is left out.
+TILE_FAST_LIBS    = $(filter-out %_250407.lib,$(FAST_LIBS))
+TILE_TYPICAL_LIBS = $(filter-out %_250407.lib,$(call kit_libs,TT))
+TILE_CORNERS      = flow/tile/route_settings.tcl flow/tile/open_corners.tcl flow/tile/report_corners.tcl
+
+$(TILE_DIR)/%: export LAYOUT_FAST_LIBS = $(TILE_FAST_LIBS)
+
+$(eval $(call tile_stage,8_cts,$(TILE_DIR)/7_detail.odb,$(TILE_CORNERS)))
+$(eval $(call tile_stage,9_global_route,$(TILE_DIR)/8_cts.odb,$(TILE_CORNERS)))
+$(eval $(call tile_stage,10_detail_route,$(TILE_DIR)/9_global_route.odb,$(TILE_CORNERS)))
+$(eval $(call tile_stage,11_fill,$(TILE_DIR)/10_detail_route.odb,$(TILE_CORNERS)))
+$(eval $(call tile_stage,12_final,$(TILE_DIR)/11_fill.odb,$(TILE_CORNERS)))
+
+$(TILE_DIR)/12_final.def $(TILE_DIR)/12_final.v: $(TILE_DIR)/12_final.odb
+
+# The GDS merges the final DEF with the kit's cell layouts.
+TILE_GDS = $(TILE_DIR)/mxu_tile.gds
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE_GDS): $(TILE_DIR)/12_final.def scripts/merge_gds.py
+	timeout 900 $(KLAYOUT) -zz -r scripts/merge_gds.py \
+	  -rd def_file=$< -rd out=$@ -rd top=mxu_tile \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd gds="$(CELL_GDS)" \
+	  > $(TILE_DIR)/logs/merge_gds.log 2>&1 || { tail -n 20 $(TILE_DIR)/logs/merge_gds.log; false; }
+
+# A picture of the tile from a DEF, for the records.
+$(TILE_DIR)/reports/%.png: $(TILE_DIR)/%.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+	  timeout 600 $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(TILE_DIR)/logs/picture_$*.log 2>&1
+
+# ============================================================================
+# Tile views
+# ============================================================================
+
+# The top places the tile from these files. Each timing view is written in
+# a session with its own corner alone.
+TILE_VIEWS    = $(TILE_DIR)/views
+TILE_LEF      = $(TILE_VIEWS)/mxu_tile.lef
+TILE_LIBERTY  = $(foreach corner,SS FF TT,$(TILE_VIEWS)/mxu_tile_$(corner).lib)
+TILE_VIEW_SDC = constraints/mxu_tile_view.sdc
+
+tile_view_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(if $(filter FF,$(1)),$(TILE_FAST_LIBS),$(TILE_TYPICAL_LIBS)))
+
+$(TILE_VIEWS)/mxu_tile_%.lib: $(TILE_DIR)/12_final.odb flow/tile/views.tcl $(TILE_VIEW_SDC) | $(SLOW_LIBS) $(TILE_FAST_LIBS) $(TILE_TYPICAL_LIBS)
+	@mkdir -p $(@D)
+	LAYOUT_INPUT=$(TILE_DIR)/12_final.odb VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SDC=$(TILE_VIEW_SDC) \
+	  VIEW_SPEF=$(TILE_DIR)/12_final.spef VIEW_LIBS="$(call tile_view_libs,$*)" \
+	  VIEW_LEF=$(if $(filter SS,$*),$(TILE_LEF)) \
+	  $(call layout,flow/tile/views.tcl,$(TILE_DIR)/logs/views_$*.log)
+
+$(TILE_LEF): $(TILE_VIEWS)/mxu_tile_SS.lib
+
+.PHONY: views-tile
+views-tile: $(TILE_LEF) $(TILE_LIBERTY)
+
+.PHONY: route-tile gds-tile
+route-tile: $(TILE_DIR)/10_detail_route.odb
+	@column -t -s $$'\t' $(TILE_DIR)/reports/corners.tsv
+gds-tile: $(TILE_GDS)
+
 .PHONY: floorplan-tile place-tile
 floorplan-tile: $(TILE_DIR)/1_floorplan.odb
 place-tile: $(TILE_DIR)/7_detail.odb
@@ -154,6 +222,62 @@ check-tile-floorplan: $(TILE_DIR)/7_detail.odb
 	CHECK_DB=$(TILE_CHECK_DB) \
 	  $(call layout,scripts/check_tile_floorplan.tcl,$(TILE_DIR)/logs/check_floorplan.log) ; \
 	  status=$$?; cat $(TILE_DIR)/reports/check_floorplan.txt; exit $$status
+
+# Checks of the final layout: floorplan and chains, SLVT share, scan shift
+# and reset of the netlist, clock skew and insertion delay.
+TILE_FINAL_DB = $(TILE_DIR)/12_final.odb
+TILE_FINAL_V  = $(TILE_DIR)/12_final.v
+TILE_SIM      = $(TILE_DIR)/sim
+CELL_MODELS   = $(PLATFORM_DIR)/verilog/stdcell
+RVT_MODELS    = $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v)
+
+# The kit models RVT cells only. The LVT and SLVT cells behave alike, so
+# their models are the RVT ones renamed, primitives included.
+$(TILE_SIM)/cells_%.v: $(RVT_MODELS)
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' -e 's/\baltos_/altos_$*_/g' $^ > $@
+
+# $(call tile_file_list,LIST,NETLIST,BENCH)
+define tile_file_list
+	@mkdir -p $(dir $(1))
+	printf '%s\n' $(RVT_MODELS) $(TILE_SIM)/cells_L.v $(TILE_SIM)/cells_SL.v \
+	  $(CELL_MODELS)/empty.v $(2) $(3) > $(1)
+endef
+
+TILE_SCAN_NETLIST  ?= $(TILE_FINAL_V)
+TILE_RESET_NETLIST ?= $(TILE_FINAL_V)
+
+.PHONY: check-tile check-tile-final check-tile-scan check-tile-reset check-tile-vt check-tile-clock
+check-tile: check-tile-final check-tile-vt check-tile-scan check-tile-reset check-tile-clock
+
+check-tile-final: $(TILE_FINAL_DB)
+	$(MAKE) check-tile-floorplan TILE_CHECK_DB=$(TILE_FINAL_DB)
+
+check-tile-vt: $(TILE_FINAL_V)
+	python3 scripts/vt_share.py $< | tee $(TILE_DIR)/reports/vt_share.txt
+
+check-tile-scan: $(TILE_SCAN_NETLIST) $(TILE_SIM)/cells_L.v $(TILE_SIM)/cells_SL.v check-tile-final
+	$(call tile_file_list,$(TILE_SIM)/scan.f,$(TILE_SCAN_NETLIST),scripts/tile_scan_tb.sv)
+	$(call gate_simulation,$(TILE_SIM)/scan.f,tile_scan_tb,$(TILE_SIM)/scan.log)
+	python3 scripts/check_scan_log.py $(TILE_SIM)/scan.log $(TILE_DIR)/reports/check_floorplan.txt \
+	  | tee $(TILE_DIR)/reports/check_scan.txt; exit $${PIPESTATUS[0]}
+
+check-tile-reset: $(TILE_RESET_NETLIST) $(TILE_SIM)/cells_L.v $(TILE_SIM)/cells_SL.v
+	$(call tile_file_list,$(TILE_SIM)/reset.f,$(TILE_RESET_NETLIST),scripts/tile_reset_tb.sv)
+	$(call gate_simulation,$(TILE_SIM)/reset.f,tile_reset_tb,$(TILE_SIM)/reset.log)
+	grep -E '^UNKNOWN' $(TILE_SIM)/reset.log | tee $(TILE_DIR)/reports/check_reset.txt
+
+# $(call tile_clock,CORNER,LIBS)
+define tile_clock
+	CHECK_DB=$(TILE_FINAL_DB) CHECK_SPEF=$(TILE_DIR)/12_final.spef CLOCK_SDC=$(TILE_SDC) \
+	  CLOCK_CORNER=$(1) CLOCK_LIBS="$(2)" CLOCK_REPORT=$(TILE_DIR)/reports/clock_$(1).txt \
+	  $(call layout,scripts/tile_clock.tcl,$(TILE_DIR)/logs/clock_$(1).log); \
+	  status=$$$$?; cat $(TILE_DIR)/reports/clock_$(1).txt; exit $$$$status
+endef
+
+check-tile-clock: $(TILE_FINAL_DB) | $(SLOW_LIBS) $(TILE_FAST_LIBS)
+	$(call tile_clock,SS,$(SLOW_LIBS))
+	$(call tile_clock,FF,$(TILE_FAST_LIBS))
 
 # Equivalence of a tile netlist with the RTL, with scan_en held low and the
 # scan outputs taken off both. The checker works in the real folder, with its
@@ -195,8 +319,20 @@ signoff-tile-bench:
 signoff-tile-early: $(TILE_DIR)/7_detail.odb
 	$(signoff_tile) --early $(TILE_DIR)/7_detail.def --out build/signoff_tile_early
 
+# The whole sign-off of the final tile, and its layout groups alone for a
+# new layout of the same RTL.
+.PHONY: tile signoff-tile signoff-tile-layout
+tile: $(TILE_GDS) views-tile check-tile
+
+signoff-tile: tile
+	$(signoff_tile) --out build/signoff_tile_final
+
+signoff-tile-layout: tile
+	$(signoff_tile) --only timing,layout,decks,equiv --out build/signoff_tile_layout
+
 # ============================================================================
 # Top
 # ============================================================================
 
 -include flow/top/top.mk
+include ci.mk

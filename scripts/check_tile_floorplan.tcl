@@ -4,8 +4,9 @@
 # ============================================================================
 
 # Targets of the specification: 54% starting utilization, a 3:2 outline,
-# every signal pin on the north edge, signals on M1 to M6, four scan chains
-# from scan_in[k] to scan_out[k], none ending on a synchronizer's first stage.
+# every signal pin on the north edge, supply pins on M6 alone, signals on
+# M1 to M6, four scan chains from scan_in[k] to scan_out[k], none ending on
+# a synchronizer's first stage.
 set target(utilization) 0.54
 set target(aspect)      1.5
 set target(layers)      {M1 M6}
@@ -61,6 +62,21 @@ if {$property eq "NULL"} {
         [format "starting utilization %.2f %% of the core" [expr {100 * $start}]]
 }
 
+# Utilization of the layout as it stands: cells and taps over the core,
+# fillers left out. A fifth of the core stays free for later repair and
+# ECO cells.
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} {
+        continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+set placed [expr {$used / ($width * $height)}]
+verdict [expr {$placed > 0 && $placed < 0.80}] \
+    [format "placed utilization %.2f %% of the core, below 80 %%" [expr {100 * $placed}]]
+
 # ----------------------------------------------------------------------------
 # Pins and layers
 # ----------------------------------------------------------------------------
@@ -91,7 +107,21 @@ foreach bterm [$block getBTerms] {
 verdict [expr {$pins > 0 && ![llength $off_edge]}] \
     "$pins signal pins on the north edge on M1 to M6[expr {[llength $off_edge] ? ", not: [lrange $off_edge 0 9]" : ""}]"
 
-verdict [expr {[$block getMinRoutingLayer] == $low && [$block getMaxRoutingLayer] == $high}] \
+foreach net {VDD VSS} {
+    set layers {}
+    set bterm [$block findBTerm $net]
+    if {$bterm ne "NULL"} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict incr layers [[$box getTechLayer] getName]
+            }
+        }
+    }
+    verdict [expr {[dict keys $layers] eq $tile(supply_pin_layer)}] \
+        "supply pins of $net on [expr {[dict size $layers] ? [dict keys $layers] : "no layer"}]"
+}
+
+verdict [expr {[$block getMinRoutingLayer] >= $low && [$block getMaxRoutingLayer] == $high}] \
     "routing layers of the database: levels [$block getMinRoutingLayer] to [$block getMaxRoutingLayer]"
 
 # ----------------------------------------------------------------------------

@@ -19,7 +19,11 @@ print(f"cells {total}")
 for vt in ("R", "L", "SL"):
     print(f"{vt:<3} {flavours[vt]:>7} {100.0 * flavours[vt] / max(total, 1):6.2f} %")
 
-share = flavours["SL"] / max(total, 1)
+if total == 0:
+    print("FAIL: no kit cells in the netlist")
+    sys.exit(1)
+
+share = flavours["SL"] / total
 if share > LIMIT_SLVT:
     print(f"FAIL: SLVT share {100 * share:.2f} % is over the limit of {100 * LIMIT_SLVT:.0f} %")
     sys.exit(1)

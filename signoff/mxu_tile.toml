@@ -8,7 +8,8 @@ design = "designs/mxu_tile.json"
 
 [files]
 synth = "build/synth/mxu_tile/mxu_tile.v"
-def = "build/tile/7_detail.def"
+def = "build/tile/12_final.def"
+gds = "build/tile/mxu_tile.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -24,3 +24,27 @@ add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
 
 pdngen
+
+# pdngen also makes supply pins of the M1 and M2 rails where they end at
+# the core's edge, in the same pin as the M6 straps. The top joins the tile
+# through its M6 straps alone, so each supply gets a new pin with the M6
+# shapes only.
+set block [ord::get_db_block]
+foreach net {VDD VSS} {
+    set bterm [$block findBTerm $net]
+    set kept {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getName] eq $tile(supply_pin_layer)} {
+                lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $kept {
+        odb::dbBox_create $bpin {*}$shape
+    }
+    $bpin setPlacementStatus FIRM
+}

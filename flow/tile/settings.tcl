@@ -19,8 +19,9 @@ set tile(tap_distance)  25
 # Routing layers
 # ----------------------------------------------------------------------------
 
-set tile(signal_layers) M1-M6
-set tile(pin_layer)     M3
+set tile(signal_layers)    M1-M6
+set tile(pin_layer)        M3
+set tile(supply_pin_layer) M6
 
 # ----------------------------------------------------------------------------
 # Pins

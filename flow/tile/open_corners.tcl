@@ -1,0 +1,30 @@
+# ============================================================================
+# open_corners.tcl
+# Loads a tile stage with slow and fast corners
+# ============================================================================
+
+set layout_dir $::env(LAYOUT_DIR)
+set stage      $::env(LAYOUT_STAGE)
+
+define_corners slow fast
+foreach lib $::env(LAYOUT_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(LAYOUT_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+
+read_db $::env(LAYOUT_INPUT)
+
+# Port budgets count from the registers' mean clock arrival once the tree
+# stands. Every stage after the tree sets ::clock_tree_built before this.
+read_sdc $::env(LAYOUT_SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $tile(clock_layer)
+
+set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
+              DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL
+              ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL DHL* DLL*}

@@ -1,0 +1,137 @@
+.. ==========================================================================
+.. runs.rst
+.. Layout runs of every level and their results
+.. ==========================================================================
+
+===========================
+Layout runs
+===========================
+
+Each layout run that was kept is listed below, in the order in which it was
+made. Setup WNS and TNS are at SS and hold is the worse of SS and FF, all
+from the flow's own timing at the last stage reached, with the
+constraints' derates and uncertainty. Overflow is that left after global
+routing, and DRC counts the router's violations after detailed routing.
+Area is the die area. The record of each run gives its cause and details.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 25 13 9 9 8 9 6 12
+
+   * - Level
+     - Run and record
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - tile
+     - One select register, tile placement
+     - 7_detail
+     - 52.5
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 5,196.7
+   * - tile
+     - Select copy per lane, tile clock tree and routing, section 1
+     - 7_detail
+     - 62.5
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 5,056.3
+   * - tile
+     - First route, tile clock tree and routing, section 4
+     - 11_fill (stopped)
+     - 40.4
+     - 0
+     - 11.3
+     - 0
+     - 0
+     - 5,056.3
+   * - tile
+     - Fillers of all Vt, tile clock tree and routing, section 4
+     - GDS
+     - 46.7
+     - 0
+     - 9.1
+     - 0
+     - 0
+     - 5,056.3
+   * - tile
+     - Port buffers, tile clock tree and routing, section 5
+     - GDS
+     - 38.7
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 5,056.3
+   * - tile
+     - Routing on M2 to M6, supply pins on M6, tile clock tree and routing, section 6
+     - GDS
+     - 44.6
+     - 0
+     - 9.5
+     - 0
+     - 0
+     - 5,056.3
+   * - top
+     - Spine 92 um, top clock tree and routing, section 2
+     - 9_global_route
+     - 17.8
+     - 0
+     - 4.7
+     - 43,499
+     - not routed
+     - 82,536
+   * - top
+     - Spine 100 um, top clock tree and routing, section 2
+     - 9_global_route
+     - 1.7
+     - 0
+     - 8.7
+     - 1,793
+     - not routed
+     - 85,577
+   * - top
+     - Own tile abstract, top clock tree and routing, section 5
+     - 10_detail_route (stopped)
+     - 2.3
+     - 0
+     - 2.6
+     - 1,872
+     - 182
+     - 85,577
+   * - top
+     - Link buffers in the link region, top clock tree and routing, section 3
+     - GDS
+     - 24.7
+     - 0
+     - 7.7
+     - 275
+     - 17
+     - 85,577
+   * - top
+     - Staging macros on ungated leaves, top clock tree and routing, section 4
+     - GDS
+     - 24.1
+     - 0
+     - 9.6
+     - 137
+     - 17
+     - 85,577
+   * - top
+     - Top at the RTL's ACC_ENTRIES, top clock tree and routing, section 4
+     - GDS
+     - 24.6
+     - 0
+     - 8.3
+     - 189
+     - 17
+     - 85,577
