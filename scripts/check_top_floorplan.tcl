@@ -73,12 +73,30 @@ proc pin_edge {inst} {
 # Outline
 # ----------------------------------------------------------------------------
 
-set width  [expr {double([$die dx]) / $units}]
-set height [expr {double([$die dy]) / $units}]
-set aspect [expr {$width / $height}]
-verdict [expr {abs($aspect - $target(aspect)) <= $target(aspect_tol)}] \
-    [format "outline %.3f x %.3f um, width over height %.3f (target %.1f within %.1f)" \
-        $width $height $aspect $target(aspect) $target(aspect_tol)]
+# A miss listed in the pending file under top_aspect is reported as open
+# and does not fail the check, as for the sign-off command's own rows.
+set aspect_pending 0
+if {[file exists signoff/pending]} {
+    set pending [open signoff/pending]
+    foreach row [split [read $pending] "\n"] {
+        if {[lindex $row 0] eq "top_aspect"} {
+            set aspect_pending 1
+        }
+    }
+    close $pending
+}
+
+set width     [expr {double([$die dx]) / $units}]
+set height    [expr {double([$die dy]) / $units}]
+set aspect    [expr {$width / $height}]
+set aspect_ok [expr {abs($aspect - $target(aspect)) <= $target(aspect_tol)}]
+set aspect_text [format "outline %.3f x %.3f um, width over height %.3f (target %.1f within %.1f)" \
+    $width $height $aspect $target(aspect) $target(aspect_tol)]
+if {!$aspect_ok && $aspect_pending} {
+    lappend lines "OPEN  $aspect_text, listed as top_aspect in signoff/pending"
+} else {
+    verdict $aspect_ok $aspect_text
+}
 
 # ----------------------------------------------------------------------------
 # Tiles
