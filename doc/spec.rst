@@ -422,9 +422,15 @@ route on M1 to M6.
 Four tiles sit above and four below a horizontal spine. Tiles 0 to 3 sit above
 it, west to east, mirrored about the x axis so that their pins face down. Tiles
 4 to 7 sit below, unmirrored. The channels between tiles are 10 um wide, within
-the 12 um limit. The spine is 92 um tall, because the 84 um A macros stand
-upright in it with room for their halos. With four tiles of 100 um and three
-channels a row is 430 um, so the top is about 440 x 230 um, near 2:1.
+the 12 um limit. The plan's spine of 92 um left 4 um above and below the
+upright 84 um A macros, and every wire to the tile pins in front of the macros
+runs along those strips, which overflowed in global routing. The spine is
+therefore 370 rows, 99.9 um, with 8 um strips kept free of logic. With the
+implemented tiles a row is 4 x 87.102 + 3 x 9.990 = 378.378 um, and with 5 um
+edges the top's outline is 388.422 x 220.320 um, 85,578 um2. That is 1.76:1
+rather than the planned 2:1, because the tiles came out smaller than the
+estimate while the spine is set by the macros. The miss is listed in the
+pending sign-off rows.
 
 The spine is arranged by data flow. From west to east it holds the link
 registers and queues within 40 um of the west edge, the command sequencer, the
