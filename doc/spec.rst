@@ -427,7 +427,7 @@ upright 84 um A macros, and every wire to the tile pins in front of the macros
 runs along those strips, which overflowed in global routing. The spine is
 therefore 370 rows, 99.9 um, with 8 um strips kept free of logic. With the
 implemented tiles a row is 4 x 87.102 + 3 x 9.990 = 378.378 um, and with 5 um
-edges the top's outline is 388.422 x 220.320 um, 85,578 um2. That is 1.76:1
+edges the top's outline is 388.422 x 220.320 um, 85,577 um2. That is 1.76:1
 rather than the planned 2:1, because the tiles came out smaller than the
 estimate while the spine is set by the macros. The miss is listed in the
 pending sign-off rows.
