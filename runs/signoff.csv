@@ -1,0 +1,16 @@
+name,figure,value
+mxu_tile,bench_commit_return_ring_cycles,7
+mxu_tile,bench_macs_per_cycle,127.57
+mxu_tile,bench_row_latency_cycles,14
+mxu_tile,cell_area_um2,3315.26
+mxu_tile,core_area_um2,5056.27
+mxu_tile,die_area_um2,5056.27
+mxu_tile,excepted_endpoints,0
+mxu_tile,exceptions,2
+mxu_tile,hold_slack_ns,0.008381
+mxu_tile,period_ns,0.941
+mxu_tile,power_mw,5.61706
+mxu_tile,setup_slack_ns,0.058836
+mxu_tile,synth_cells,16457
+mxu_tile,timed_endpoints,17162
+mxu_tile,wire_length_um,119873
