@@ -48,6 +48,9 @@ The block's supplies are ``VDD`` and ``VSS`` on its M9 mesh. The static drop
 inside the block is held to 2.0% of the supply, and that inside each tile to
 1.0%, with the supplies fed at the M9 straps. The cluster's grid must keep its
 own drop to the block's pins within the share that remains of the 3% limit.
+The block's drop is analysed with each M9 strap fed at four points 50 um
+apart along it (25, 75, 125 and 175 um from the south edge), so the
+cluster must feed every strap at least that densely.
 
 5. Test
 =======

@@ -6,13 +6,17 @@
 include = "signoff/mxu_top.limits.toml"
 design = "designs/mxu_top.json"
 
-# The tile's hardened views, from the tile's own layout.
+# The top holds eight tiles and about 45,000 cells of its own, so every
+# tool of the run gets twice its usual time.
+patience = 2
+
+# The tile's hand-off views, from the tile's own layout.
 [vars]
-tile = "build/tile"
+tile = "build/tile/views"
 
 [files]
 synth = "build/top/synth/mxu_top.v"
-def   = "build/top/7_detail.def"
+def   = "build/top/12_final.def"
 gds   = "build/top/mxu_top.gds"
 
 # ----------------------------------------------------------------------------
@@ -99,11 +103,62 @@ model = ["tb/models/fakeram_256x128.sv"]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The top is routed against its own abstract of the tile's final database,
+# because the hand-off abstract covers the tile's pins with blockages.
 [[macro]]
 name = "mxu_tile"
-lef  = "$tile/mxu_tile.lef"
-gds  = "$tile/mxu_tile.gds"
-lib  = { slow = "$tile/mxu_tile_ss.lib", typical = "$tile/mxu_tile_tt.lib", fast = "$tile/mxu_tile_ff.lib" }
+lef  = "build/top/tile_abstract/mxu_tile.lef"
+gds  = "build/tile/mxu_tile.gds"
+lib  = { slow = "$tile/mxu_tile_SS.lib", typical = "$tile/mxu_tile_TT.lib", fast = "$tile/mxu_tile_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The supplies are fed at the M9 straps, as the integration notes state:
+# each strap at four points 50 um apart along its length, as the cluster's
+# bumps or grid above feed it.
+[power]
+sources.VDD = [
+    ["M9", 8.28, 25.0], ["M9", 8.28, 75.0], ["M9", 8.28, 125.0], ["M9", 8.28, 175.0],
+    ["M9", 29.88, 25.0], ["M9", 29.88, 75.0], ["M9", 29.88, 125.0], ["M9", 29.88, 175.0],
+    ["M9", 51.48, 25.0], ["M9", 51.48, 75.0], ["M9", 51.48, 125.0], ["M9", 51.48, 175.0],
+    ["M9", 73.08, 25.0], ["M9", 73.08, 75.0], ["M9", 73.08, 125.0], ["M9", 73.08, 175.0],
+    ["M9", 94.68, 25.0], ["M9", 94.68, 75.0], ["M9", 94.68, 125.0], ["M9", 94.68, 175.0],
+    ["M9", 116.28, 25.0], ["M9", 116.28, 75.0], ["M9", 116.28, 125.0], ["M9", 116.28, 175.0],
+    ["M9", 137.88, 25.0], ["M9", 137.88, 75.0], ["M9", 137.88, 125.0], ["M9", 137.88, 175.0],
+    ["M9", 159.48, 25.0], ["M9", 159.48, 75.0], ["M9", 159.48, 125.0], ["M9", 159.48, 175.0],
+    ["M9", 181.08, 25.0], ["M9", 181.08, 75.0], ["M9", 181.08, 125.0], ["M9", 181.08, 175.0],
+    ["M9", 202.68, 25.0], ["M9", 202.68, 75.0], ["M9", 202.68, 125.0], ["M9", 202.68, 175.0],
+    ["M9", 224.28, 25.0], ["M9", 224.28, 75.0], ["M9", 224.28, 125.0], ["M9", 224.28, 175.0],
+    ["M9", 245.88, 25.0], ["M9", 245.88, 75.0], ["M9", 245.88, 125.0], ["M9", 245.88, 175.0],
+    ["M9", 267.48, 25.0], ["M9", 267.48, 75.0], ["M9", 267.48, 125.0], ["M9", 267.48, 175.0],
+    ["M9", 289.08, 25.0], ["M9", 289.08, 75.0], ["M9", 289.08, 125.0], ["M9", 289.08, 175.0],
+    ["M9", 310.68, 25.0], ["M9", 310.68, 75.0], ["M9", 310.68, 125.0], ["M9", 310.68, 175.0],
+    ["M9", 332.28, 25.0], ["M9", 332.28, 75.0], ["M9", 332.28, 125.0], ["M9", 332.28, 175.0],
+    ["M9", 353.88, 25.0], ["M9", 353.88, 75.0], ["M9", 353.88, 125.0], ["M9", 353.88, 175.0],
+    ["M9", 375.48, 25.0], ["M9", 375.48, 75.0], ["M9", 375.48, 125.0], ["M9", 375.48, 175.0],
+]
+sources.VSS = [
+    ["M9", 5.08, 25.0], ["M9", 5.08, 75.0], ["M9", 5.08, 125.0], ["M9", 5.08, 175.0],
+    ["M9", 26.68, 25.0], ["M9", 26.68, 75.0], ["M9", 26.68, 125.0], ["M9", 26.68, 175.0],
+    ["M9", 48.28, 25.0], ["M9", 48.28, 75.0], ["M9", 48.28, 125.0], ["M9", 48.28, 175.0],
+    ["M9", 69.88, 25.0], ["M9", 69.88, 75.0], ["M9", 69.88, 125.0], ["M9", 69.88, 175.0],
+    ["M9", 91.48, 25.0], ["M9", 91.48, 75.0], ["M9", 91.48, 125.0], ["M9", 91.48, 175.0],
+    ["M9", 113.08, 25.0], ["M9", 113.08, 75.0], ["M9", 113.08, 125.0], ["M9", 113.08, 175.0],
+    ["M9", 134.68, 25.0], ["M9", 134.68, 75.0], ["M9", 134.68, 125.0], ["M9", 134.68, 175.0],
+    ["M9", 156.28, 25.0], ["M9", 156.28, 75.0], ["M9", 156.28, 125.0], ["M9", 156.28, 175.0],
+    ["M9", 177.88, 25.0], ["M9", 177.88, 75.0], ["M9", 177.88, 125.0], ["M9", 177.88, 175.0],
+    ["M9", 199.48, 25.0], ["M9", 199.48, 75.0], ["M9", 199.48, 125.0], ["M9", 199.48, 175.0],
+    ["M9", 221.08, 25.0], ["M9", 221.08, 75.0], ["M9", 221.08, 125.0], ["M9", 221.08, 175.0],
+    ["M9", 242.68, 25.0], ["M9", 242.68, 75.0], ["M9", 242.68, 125.0], ["M9", 242.68, 175.0],
+    ["M9", 264.28, 25.0], ["M9", 264.28, 75.0], ["M9", 264.28, 125.0], ["M9", 264.28, 175.0],
+    ["M9", 285.88, 25.0], ["M9", 285.88, 75.0], ["M9", 285.88, 125.0], ["M9", 285.88, 175.0],
+    ["M9", 307.48, 25.0], ["M9", 307.48, 75.0], ["M9", 307.48, 125.0], ["M9", 307.48, 175.0],
+    ["M9", 329.08, 25.0], ["M9", 329.08, 75.0], ["M9", 329.08, 125.0], ["M9", 329.08, 175.0],
+    ["M9", 350.68, 25.0], ["M9", 350.68, 75.0], ["M9", 350.68, 125.0], ["M9", 350.68, 175.0],
+    ["M9", 372.28, 25.0], ["M9", 372.28, 75.0], ["M9", 372.28, 125.0], ["M9", 372.28, 175.0],
+]
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -159,3 +214,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the top's chains are stitched by placement"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "acc_rf"
+text   = ["write_column ? column_word"]
+reason = "the tile's slice write port takes column data, but the top sends a column write only as zeros, because a data slice write of a column is an illegal command and is discarded"

@@ -16,15 +16,16 @@ set row_height 0.270
 # ----------------------------------------------------------------------------
 
 # The outline follows from the tile's own outline. Four tiles and three 10 um
-# channels make a row, and the 92 um spine leaves 4 um above and below the
-# 84 um A macros for their halos.
+# channels make a row. The spine is 100 um, which leaves 8 um above and below
+# the 84 um A macros. Every wire to the tile pins in front of the macros runs
+# along these strips, and at 4 um they overflowed in global routing.
 set tile_master  [[ord::get_db] findMaster mxu_tile]
 set tile_width   [ord::dbu_to_microns [$tile_master getWidth]]
 set tile_height  [ord::dbu_to_microns [$tile_master getHeight]]
 set channel      [expr {round(10.0 / $site_width) * $site_width}]
 set edge_x       [expr {round(5.0 / $site_width) * $site_width}]
 set edge_y       [expr {8 * $row_height}]
-set spine        [expr {341 * $row_height}]
+set spine        [expr {370 * $row_height}]
 set die_width    [expr {4 * $tile_width + 3 * $channel + 2 * $edge_x}]
 set die_height   [expr {ceil((2 * $tile_height + $spine + 2 * $edge_y) / $row_height) * $row_height}]
 set spine_bottom [expr {$edge_y + $tile_height}]
@@ -98,6 +99,19 @@ for {set column 0} {$column < 3} {incr column} {
         set blockage [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
         $blockage setSoft
     }
+}
+
+# The strips above and below the macro cluster carry the wires to the tile
+# pins in front of the macros, and the A channel's mouths open onto them, so
+# the placer keeps logic out of the strips too.
+set cluster_west [ord::microns_to_dbu $a0_x]
+set cluster_east [ord::microns_to_dbu [expr {$b_x + $a_width}]]
+set macro_bottom [ord::microns_to_dbu $macro_y]
+set macro_top    [ord::microns_to_dbu [expr {$macro_y + $a_height}]]
+foreach {bottom top} [list [ord::microns_to_dbu $spine_bottom] $macro_bottom \
+                           $macro_top [ord::microns_to_dbu $spine_top]] {
+    set blockage [odb::dbBlockage_create $block $cluster_west $bottom $cluster_east $top]
+    $blockage setSoft
 }
 
 # ----------------------------------------------------------------------------

@@ -10,9 +10,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 
 # Every switching port gets its own buffer. buffer_ports skips scan_en, which
-# is held by case analysis, so its buffer is put in by hand.
+# is held by case analysis, and ring_rst_n, which reaches only the first
+# stage of its synchronizer, so their buffers are put in by hand.
 buffer_ports
-insert_buffer -net [get_name [get_nets -of_objects [get_ports scan_en]]] -buffer_cell BUFx4_ASAP7_75t_R
+foreach port {scan_en ring_rst_n} {
+    insert_buffer -net [get_name [get_nets -of_objects [get_ports $port]]] -buffer_cell BUFx4_ASAP7_75t_R
+}
 repair_design
 
 # Slew repair strings small buffers along the long spine nets, which costs

@@ -6,8 +6,11 @@
 source flow/common/open_stage.tcl
 source flow/common/report_stage.tcl
 
+source flow/top/link_region.tcl
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+link_region_join
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -17,4 +17,9 @@ foreach name {VDD VSS} {
     }
 }
 
-save_image -resolution 0.25 $::env(IMAGE_PNG)
+# Microns per pixel: fine for the reports, coarse for the records.
+set resolution 0.25
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+    set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_PNG)

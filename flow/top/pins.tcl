@@ -13,9 +13,11 @@ set spine_top    [ord::dbu_to_microns [$upper yMin]]
 # West edge
 # ----------------------------------------------------------------------------
 
-# The link, its clock and its reset use the spine's span of the west edge.
+# The link, its clock and its reset take the west edge beside the link's
+# placement region, which stops 10 um short of the tiles. Pins beyond the
+# region's ends had to turn into it along one row and overflowed there.
 set_io_pin_constraint \
-    -region [format "left:%.3f-%.3f" [expr {$spine_bottom + 2}] [expr {$spine_top - 2}]] \
+    -region [format "left:%.3f-%.3f" [expr {$spine_bottom + 10}] [expr {$spine_top - 10}]] \
     -pin_names [get_ports {clk rst_n link_*}]
 
 # ----------------------------------------------------------------------------

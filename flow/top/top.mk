@@ -1,6 +1,6 @@
 # ============================================================================
 # top.mk
-# Synthesis, layout to placement and sign-off runs of the top
+# Synthesis, layout, GDS, checks and sign-off of the top
 # ============================================================================
 
 TOP_BUILD = build/top
@@ -45,26 +45,59 @@ $(TOP_BUILD)/tile_views/mxu_tile_%.lib: flow/top/tile_views.tcl $(wildcard $(TIL
 $(TILE_PLACED_LEF): $(TILE_PLACED_LIB)
 
 tile_placed  = $(wildcard $(TILE_PLACED) $(TILE_PLACED_LEF))
-TOP_TILE_LEF = $(if $(tile_placed),$(TILE_PLACED_LEF),$(TILE_OUTLINE_LEF))
-TOP_TILE_LIB = $(if $(tile_placed),$(TILE_PLACED_LIB),$(TILE_OUTLINE_LIB))
+
+# The tile's hand-off views replace both as soon as they exist. They are
+# taken as plain files through a stamp of their content, so that the top
+# never starts a run of the tile's own flow.
+TILE_FINAL_DIR  = build/tile/views
+TILE_FINAL_LEF  = $(TILE_FINAL_DIR)/mxu_tile.lef
+TILE_FINAL_LIBS = $(foreach corner,SS TT FF,$(TILE_FINAL_DIR)/mxu_tile_$(corner).lib)
+TILE_FINAL_GDS  = build/tile/mxu_tile.gds
+TILE_FINAL_DB   = build/tile/12_final.odb
+TILE_STAMP      = $(TOP_BUILD)/tile_final.hash
+tile_final      = $(filter $(words $(TILE_FINAL_LEF) $(TILE_FINAL_LIBS)),$(words $(wildcard $(TILE_FINAL_LEF) $(TILE_FINAL_LIBS))))
+
+$(TILE_STAMP): FORCE
+	$(call hash_inputs,$(wildcard $(TILE_FINAL_LEF) $(TILE_FINAL_LIBS) $(TILE_FINAL_GDS) $(TILE_FINAL_DB)))
+
+# The hand-off abstract covers the tile's pins with its blockages, so the
+# top is routed against an abstract of the same database with exact edges.
+TILE_ABSTRACT = $(TOP_BUILD)/tile_abstract/mxu_tile.lef
+
+$(TILE_ABSTRACT): $(TILE_STAMP) flow/top/tile_abstract.tcl
+	@mkdir -p $(@D)
+	TILE_DB=$(TILE_FINAL_DB) TILE_LEF=$@ $(call layout,flow/top/tile_abstract.tcl,$(@D)/tile_abstract.log)
+
+ifneq ($(tile_final),)
+TOP_TILE_LEF     = $(TILE_ABSTRACT)
+TOP_TILE_LIB     = $(TILE_FINAL_DIR)/mxu_tile_SS.lib
+TOP_TILE_LIB_FF  = $(TILE_FINAL_DIR)/mxu_tile_FF.lib
+TOP_TILE_DEPENDS = $(TILE_STAMP) $(TILE_ABSTRACT)
+else
+TOP_TILE_LEF     = $(if $(tile_placed),$(TILE_PLACED_LEF),$(TILE_OUTLINE_LEF))
+TOP_TILE_LIB     = $(if $(tile_placed),$(TILE_PLACED_LIB),$(TILE_OUTLINE_LIB))
+TOP_TILE_LIB_FF  = $(if $(tile_placed),$(TOP_BUILD)/tile_views/mxu_tile_ff.lib,$(TILE_OUTLINE_LIB))
+TOP_TILE_DEPENDS = $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+endif
 
 .PHONY: tile-views
-tile-views: $(if $(tile_placed),$(TILE_VIEW_LIBS),$(TILE_OUTLINE_LIB))
+tile-views: $(if $(tile_final),$(TILE_STAMP),$(if $(tile_placed),$(TILE_VIEW_LIBS),$(TILE_OUTLINE_LIB)))
 
 # ============================================================================
 # Synthesis
 # ============================================================================
 
 # The tile is a hardened block. It stays a black box, and its timing view
-# makes it a library cell, which is written without parameters.
+# makes it a library cell, which is written without parameters. The top
+# takes the RTL's own ACC_ENTRIES, as the tile does.
 TOP_SYNTH   = $(TOP_BUILD)/synth
 TOP_NETLIST = $(TOP_SYNTH)/mxu_top.v
 
-$(TOP_SYNTH)/inputs.hash: $(TOP_FILES) $(TOP_SDC) $(TOP_TILE_LIB) tools/synth.tcl tools/tools.mk FORCE
-	$(call hash_inputs,$(filter-out FORCE,$^),ACC_ENTRIES=64 blackbox=mxu_tile)
+$(TOP_SYNTH)/inputs.hash: $(TOP_FILES) $(TOP_SDC) $(TOP_TILE_DEPENDS) tools/synth.tcl tools/tools.mk FORCE
+	$(call hash_inputs,$(filter-out FORCE,$^),blackbox=mxu_tile)
 
 $(TOP_NETLIST): $(TOP_SYNTH)/inputs.hash | $(SLOW_LIBS)
-	$(call synthesize,mxu_top,$(TOP_SYNTH),$(TOP_FILES),$(TOP_SDC),ACC_ENTRIES=64,mxu_tile,$(SRAM_LIBS) $(TOP_TILE_LIB))
+	$(call synthesize,mxu_top,$(TOP_SYNTH),$(TOP_FILES),$(TOP_SDC),,mxu_tile,$(SRAM_LIBS) $(TOP_TILE_LIB))
 	python3 scripts/vt_share.py $@ > $(TOP_SYNTH)/vt_share.txt
 
 .PHONY: synth-top
@@ -76,8 +109,12 @@ synth-top: $(TOP_NETLIST)
 # Layout to placement
 # ============================================================================
 
+# The kit ships its SIMPLE RVT FF Liberty twice, as 211120 and as 250407
+# with the same content, and the second copy is left out.
+TOP_FAST_LIBS = $(filter-out %_250407.lib,$(FAST_LIBS))
+
 TOP_COMMON = flow/common/open_stage.tcl flow/common/report_stage.tcl $(TOP_SDC) tools/tools.mk \
-             $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+             $(TOP_TILE_DEPENDS)
 
 top_layout = \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -85,6 +122,7 @@ top_layout = \
 	LAYOUT_TOP=mxu_top \
 	LAYOUT_SDC=$(TOP_SDC) \
 	LAYOUT_LIBS="$(SLOW_LIBS) $(SRAM_LIBS) $(TOP_TILE_LIB)" \
+	LAYOUT_FAST_LIBS="$(TOP_FAST_LIBS) $(SRAM_LIBS) $(TOP_TILE_LIB_FF)" \
 	LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TOP_TILE_LEF)"
 
 # $(call top_stage,STAGE,PREVIOUS_OUTPUT,EXTRA_SCRIPTS)
@@ -105,7 +143,24 @@ $(eval $(call top_stage,3_place_initial,$(TOP_BUILD)/2_scan_swap.odb,flow/top/pi
 $(eval $(call top_stage,4_scan_stitch,$(TOP_BUILD)/3_place_initial.odb,flow/common/scan_stitch.tcl))
 $(eval $(call top_stage,5_place,$(TOP_BUILD)/4_scan_stitch.odb))
 $(eval $(call top_stage,6_repair,$(TOP_BUILD)/5_place.odb))
-$(eval $(call top_stage,7_detail,$(TOP_BUILD)/6_repair.odb))
+$(eval $(call top_stage,7_detail,$(TOP_BUILD)/6_repair.odb,flow/top/link_region.tcl))
+
+# ============================================================================
+# Layout from the clock tree to GDS
+# ============================================================================
+
+TOP_CORNERS = flow/top/route_settings.tcl flow/top/open_corners.tcl flow/top/report_corners.tcl \
+              flow/top/link_region.tcl
+
+$(eval $(call top_stage,8_cts,$(TOP_BUILD)/7_detail.odb,$(TOP_CORNERS)))
+$(eval $(call top_stage,9_global_route,$(TOP_BUILD)/8_cts.odb,$(TOP_CORNERS)))
+$(eval $(call top_stage,10_detail_route,$(TOP_BUILD)/9_global_route.odb,$(TOP_CORNERS)))
+$(eval $(call top_stage,11_fill,$(TOP_BUILD)/10_detail_route.odb,$(TOP_CORNERS)))
+$(eval $(call top_stage,12_final,$(TOP_BUILD)/11_fill.odb,$(TOP_CORNERS)))
+
+$(TOP_BUILD)/8_cts.hash: | $(TOP_FAST_LIBS)
+
+$(TOP_BUILD)/12_final.def $(TOP_BUILD)/12_final.v $(TOP_BUILD)/12_final.spef: $(TOP_BUILD)/12_final.odb ;
 
 $(TOP_BUILD)/reports/7_detail.png: $(TOP_BUILD)/7_detail.odb flow/top/image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -119,6 +174,97 @@ floorplan-top: $(TOP_BUILD)/1_floorplan.odb
 place-top: $(TOP_BUILD)/7_detail.odb
 	@column -t -s $$'\t' $(TOP_BUILD)/reports/summary.tsv
 image-top: $(TOP_BUILD)/reports/7_detail.png
+
+# ============================================================================
+# GDS and picture
+# ============================================================================
+
+# The kit's staging macros have no layout, so they stay empty cells in the
+# GDS and sign-off takes them as black boxes. KLayout finds relative LEF and
+# GDS paths from the DEF's folder, so every path is made absolute.
+TOP_GDS  = $(TOP_BUILD)/mxu_top.gds
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP_GDS): $(TOP_BUILD)/12_final.def scripts/merge_top_gds.py $(TOP_TILE_DEPENDS)
+	timeout 900 $(KLAYOUT) -zz -r scripts/merge_top_gds.py \
+	  -rd def_file=$< -rd out=$@ -rd top=mxu_top -rd empty=fakeram_ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TOP_TILE_LEF))" \
+	  -rd gds="$(abspath $(CELL_GDS) $(TILE_FINAL_GDS))" \
+	  > $(TOP_BUILD)/logs/merge_gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/merge_gds.log; false; }
+
+$(TOP_BUILD)/reports/%.png: $(TOP_BUILD)/%.def flow/top/image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+	  IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TOP_TILE_LEF)" \
+	  IMAGE_DEF=$< IMAGE_PNG=$@ \
+	  timeout 600 $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/top/image.tcl \
+	  > $(TOP_BUILD)/logs/image_$*.log 2>&1
+
+# A small picture of the final top for the run records.
+runs/top_layout.png: $(TOP_BUILD)/12_final.def flow/top/image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_RESOLUTION=0.6 \
+	  IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TOP_TILE_LEF)" \
+	  IMAGE_DEF=$< IMAGE_PNG=$@ \
+	  timeout 600 $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/top/image.tcl \
+	  > $(TOP_BUILD)/logs/image_runs.log 2>&1
+
+.PHONY: route-top gds-top
+route-top: $(TOP_BUILD)/12_final.odb
+	@column -t -s $$'\t' $(TOP_BUILD)/reports/corners.tsv
+gds-top: $(TOP_GDS) $(TOP_BUILD)/reports/12_final.png
+
+# ============================================================================
+# Checks of the final top
+# ============================================================================
+
+TOP_FINAL_DB   = $(TOP_BUILD)/12_final.odb
+TOP_FINAL_V    = $(TOP_BUILD)/12_final.v
+TOP_FINAL_SPEF = $(TOP_BUILD)/12_final.spef
+TOP_SHIFT_SDC  = constraints/mxu_top_shift.sdc
+TOP_REPORTS    = $(TOP_BUILD)/reports
+
+top_corner_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS) $(SRAM_LIBS) $(TOP_TILE_LIB),$(TOP_FAST_LIBS) $(SRAM_LIBS) $(TOP_TILE_LIB_FF))
+flat_corner_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(TOP_FAST_LIBS)) $(SRAM_LIBS)
+
+.PHONY: check-top check-top-vt check-top-channels check-top-clock check-top-flat
+check-top: check-top-vt check-top-channels check-top-clock check-top-flat
+
+check-top-vt: $(TOP_FINAL_V)
+	python3 scripts/vt_share.py $< | tee $(TOP_REPORTS)/vt_share.txt; exit $${PIPESTATUS[0]}
+
+check-top-channels: $(TOP_FINAL_DB)
+	CHECK_DB=$< CHANNEL_REPORT=$(TOP_REPORTS)/channels.txt \
+	  $(call layout,scripts/top_channels.tcl,$(TOP_BUILD)/logs/channels.log); \
+	  status=$$?; cat $(TOP_REPORTS)/channels.txt; exit $$status
+
+check-top-clock: $(TOP_FINAL_DB) | $(TOP_FAST_LIBS)
+	status=0; \
+	for corner in SS FF; do \
+	  if [ $$corner = SS ]; then libs="$(call top_corner_libs,SS)"; else libs="$(call top_corner_libs,FF)"; fi; \
+	  CHECK_DB=$(TOP_FINAL_DB) CHECK_SPEF=$(TOP_FINAL_SPEF) CLOCK_SDC=$(TOP_SDC) \
+	    CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_TILE_VIEW=$(TILE_FINAL_DIR)/mxu_tile_$$corner.lib \
+	    CLOCK_REPORT=$(TOP_REPORTS)/clock_$$corner.txt \
+	    $(call layout,scripts/top_clock.tcl,$(TOP_BUILD)/logs/clock_$$corner.log) || status=1; \
+	  cat $(TOP_REPORTS)/clock_$$corner.txt; \
+	done; exit $$status
+
+# Flat timing reads the tile's own final netlist and parasitics, one
+# session for each mode and corner.
+TILE_FINAL_NETLIST = build/tile/12_final.v
+TILE_FINAL_SPEF    = build/tile/12_final.spef
+
+check-top-flat: $(TOP_FINAL_DB) | $(TOP_FAST_LIBS)
+	status=0; \
+	for run in "func SS $(TOP_SDC)" "func FF $(TOP_SDC)" "shift SS $(TOP_SHIFT_SDC)" "shift FF $(TOP_SHIFT_SDC)"; do \
+	  set -- $$run; \
+	  if [ $$2 = SS ]; then libs="$(call flat_corner_libs,SS)"; else libs="$(call flat_corner_libs,FF)"; fi; \
+	  FLAT_MODE=$$1 FLAT_CORNER=$$2 FLAT_SDC=$$3 FLAT_LIBS="$$libs" \
+	    FLAT_TOP_V=$(TOP_FINAL_V) FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) \
+	    FLAT_TILE_V=$(TILE_FINAL_NETLIST) FLAT_TILE_SPEF=$(TILE_FINAL_SPEF) \
+	    FLAT_REPORT=$(TOP_REPORTS)/flat_$$1_$$2.txt \
+	    $(call layout,scripts/top_flat_timing.tcl,$(TOP_BUILD)/logs/flat_$$1_$$2.log) || status=1; \
+	  head -n 8 $(TOP_REPORTS)/flat_$$1_$$2.txt; \
+	done; exit $$status
 
 # ============================================================================
 # Sign-off
@@ -142,3 +288,24 @@ signoff-top-early-synth: $(TOP_NETLIST) tile-views
 signoff-top-early: $(TOP_BUILD)/7_detail.odb tile-views
 	signoff run signoff/mxu_top.toml $(top_tile_views) --early $(TOP_BUILD)/7_detail.def \
 	  --out build/signoff_top_early
+
+# Whole runs of the final top. DRC takes most of the time at this size, so
+# it runs on its own once the rest passes.
+TOP_SIGNOFF_CHECKS = lock design bench coverage mutants gatesim size equiv rtl structure crossings frozen \
+                     placement macros grid routing antenna power ir lvs corners parasitics slack clocks \
+                     electrical sdc constrained exceptions rebuilt levels goals faults record
+TOP_SIGNOFF_TIMEOUT ?= 7200
+signoff_top = timeout $(TOP_SIGNOFF_TIMEOUT) signoff run signoff/mxu_top.toml -j $(THREADS)
+
+.PHONY: signoff-top signoff-top-nodrc signoff-top-drc signoff-top-timing
+signoff-top: $(TOP_GDS)
+	$(signoff_top) --out build/signoff_top_full
+
+signoff-top-nodrc: $(TOP_GDS)
+	$(signoff_top) --only $(subst $(space),$(comma),$(strip $(TOP_SIGNOFF_CHECKS))) --out build/signoff_top_nodrc
+
+signoff-top-drc: $(TOP_GDS)
+	$(signoff_top) --only drc --out build/signoff_top_drc
+
+signoff-top-timing: $(TOP_FINAL_DB)
+	$(signoff_top) --only slack,clocks,electrical --out build/signoff_top_timing
