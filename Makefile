@@ -335,4 +335,22 @@ signoff-tile-layout: tile
 # ============================================================================
 
 -include flow/top/top.mk
+# ============================================================================
+# Whole sign-off
+# ============================================================================
+
+# Every level from a clean checkout to GDS, the sign-off command on the tile
+# and then on the top, and the project's own checks of both. Every step is
+# tried, and the target fails if any step failed.
+SIGNOFF_STEPS = signoff-tile check-tile signoff-top check-top
+
+.PHONY: signoff
+signoff:
+	@failed=; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
 include ci.mk

@@ -135,3 +135,12 @@ Area is the die area. The record of each run gives its cause and details.
      - 189
      - 17
      - 85,577
+   * - top
+     - Hold margin at the link inputs, top sign-off run, section 3
+     - GDS
+     - 8.9
+     - 0
+     - 10.3
+     - 7
+     - 17
+     - 85,577
