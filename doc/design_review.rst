@@ -10,7 +10,8 @@ Design review findings
 The plan was reviewed against the requirements by readers who had no part in
 it. Each finding below gives the failing case, its severity, the fix now in the
 specification, and the testbench run or flow run that covers it. Runs named
-``test=...`` are runs of the top-level testbench.
+``test=...`` are runs of the top-level testbench, and every one of them passes
+on the frozen RTL.
 
 1. Findings
 ===========
