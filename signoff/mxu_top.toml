@@ -103,12 +103,13 @@ model = ["tb/models/fakeram_256x128.sv"]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-# The top is routed against its own abstract of the tile's final database,
-# because the hand-off abstract covers the tile's pins with blockages.
+# The tile's hand-off views and its own whole sign-off run, which the
+# check of levels reads.
 [[macro]]
-name = "mxu_tile"
-lef  = "build/top/tile_abstract/mxu_tile.lef"
-gds  = "build/tile/mxu_tile.gds"
+name   = "mxu_tile"
+lef    = "$tile/mxu_tile.lef"
+gds    = "build/tile/mxu_tile.gds"
+report = "build/signoff_tile_final/report.json"
 lib  = { slow = "$tile/mxu_tile_SS.lib", typical = "$tile/mxu_tile_TT.lib", fast = "$tile/mxu_tile_FF.lib" }
 
 # ----------------------------------------------------------------------------

@@ -28,36 +28,13 @@ write_timing_model -library_name mxu_tile_$corner $views_dir/mxu_tile_$corner.li
 # Abstract
 # ----------------------------------------------------------------------------
 
-# The abstract is written once, in the slow session. Its obstructions reach
-# 23 nm past the north and south edges, where the rails and implants of
-# the edge rows end. They are clipped to the outline, so that the top's
-# wires can reach the pins on the north edge from outside it.
+# The abstract is written once, in the slow session. It keeps every shape
+# within a micron of the edges exactly as laid out, so that the top's router
+# can reach each pin on the north edge between the tile's own wires, and
+# closes the interior. The supply straps' via stacks on the north and south
+# edge rails reach up to 23 nm past the outline; they stay in the abstract,
+# since the top must keep its wires clear of them. The M6 straps are the
+# supply pins, which the top's M7 straps cross.
 if {$::env(VIEW_LEF) ne ""} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
-
-    set die    [[ord::get_db_block] getDieArea]
-    set units  [[ord::get_db_block] getDbUnitsPerMicron]
-    set width  [expr {double([$die dx]) / $units}]
-    set height [expr {double([$die dy]) / $units}]
-
-    set channel [open $::env(VIEW_LEF)]
-    set lines [split [read $channel] \n]
-    close $channel
-    set in_obstruction 0
-    set clipped {}
-    foreach line $lines {
-        if {[regexp {^\s*OBS\s*$} $line]} {
-            set in_obstruction 1
-        } elseif {[regexp {^\s*END\s*$} $line]} {
-            set in_obstruction 0
-        } elseif {$in_obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
-            set line [format "%sRECT  %g %g %g %g ;" $indent \
-                [expr {max($x1, 0)}] [expr {max($y1, 0)}] \
-                [expr {min($x2, $width)}] [expr {min($y2, $height)}]]
-        }
-        lappend clipped $line
-    }
-    set channel [open $::env(VIEW_LEF) w]
-    puts -nonewline $channel [join $clipped \n]
-    close $channel
+    write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $::env(VIEW_LEF)
 }

@@ -48,8 +48,8 @@ set top(link_hold_margin) 4
 # ----------------------------------------------------------------------------
 
 # Signals stay off M1, whose tracks the cells' pins and rails take; the
-# router still reaches pins there. The tiles block M1 to M6 over their whole
-# outline, so only M7 crosses them.
+# router still reaches pins there. The tiles' abstracts close M1 to M6
+# inside their outline, so only M7 crosses them.
 set top(signal_layers)    M2-M7
 
 # Capacity held back from global routing on each layer. The spine's cells

@@ -60,19 +60,11 @@ tile_final      = $(filter $(words $(TILE_FINAL_LEF) $(TILE_FINAL_LIBS)),$(words
 $(TILE_STAMP): FORCE
 	$(call hash_inputs,$(wildcard $(TILE_FINAL_LEF) $(TILE_FINAL_LIBS) $(TILE_FINAL_GDS) $(TILE_FINAL_DB)))
 
-# The hand-off abstract covers the tile's pins with its blockages, so the
-# top is routed against an abstract of the same database with exact edges.
-TILE_ABSTRACT = $(TOP_BUILD)/tile_abstract/mxu_tile.lef
-
-$(TILE_ABSTRACT): $(TILE_STAMP) flow/top/tile_abstract.tcl
-	@mkdir -p $(@D)
-	TILE_DB=$(TILE_FINAL_DB) TILE_LEF=$@ $(call layout,flow/top/tile_abstract.tcl,$(@D)/tile_abstract.log)
-
 ifneq ($(tile_final),)
-TOP_TILE_LEF     = $(TILE_ABSTRACT)
+TOP_TILE_LEF     = $(TILE_FINAL_LEF)
 TOP_TILE_LIB     = $(TILE_FINAL_DIR)/mxu_tile_SS.lib
 TOP_TILE_LIB_FF  = $(TILE_FINAL_DIR)/mxu_tile_FF.lib
-TOP_TILE_DEPENDS = $(TILE_STAMP) $(TILE_ABSTRACT)
+TOP_TILE_DEPENDS = $(TILE_STAMP)
 else
 TOP_TILE_LEF     = $(if $(tile_placed),$(TILE_PLACED_LEF),$(TILE_OUTLINE_LEF))
 TOP_TILE_LIB     = $(if $(tile_placed),$(TILE_PLACED_LIB),$(TILE_OUTLINE_LIB))
