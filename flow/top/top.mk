@@ -219,7 +219,7 @@ top_corner_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS) $(SRAM_LIBS) $(TOP_TILE_LI
 flat_corner_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(TOP_FAST_LIBS)) $(SRAM_LIBS)
 
 .PHONY: check-top check-top-vt check-top-channels check-top-clock check-top-flat
-check-top: check-top-vt check-top-channels check-top-clock check-top-flat
+check-top: check-top-vt check-top-channels check-top-clock check-top-flat check-top-scan check-top-reset
 
 check-top-vt: $(TOP_FINAL_V)
 	python3 scripts/vt_share.py $< | tee $(TOP_REPORTS)/vt_share.txt; exit $${PIPESTATUS[0]}
@@ -301,3 +301,6 @@ signoff-top-drc: $(TOP_GDS)
 
 signoff-top-timing: $(TOP_FINAL_DB)
 	$(signoff_top) --only slack,clocks,electrical --out build/signoff_top_timing
+
+# Scan shift and reset simulations
+include flow/top/checks.mk
