@@ -81,10 +81,14 @@ set a0_x       [expr {$middle_x - $a_channel / 2 - $a_width}]
 set a1_x       [expr {$middle_x + $a_channel / 2}]
 set b_x        [expr {$a1_x + $a_width + $macro_gap}]
 
+# B0 stands two rows above B1. Abutted, B0's lowest read data pin lay 60 nm
+# above B1's blockage, closer than the M4 spacing rule lets a wire pass.
+set b_gap      [expr {2 * $row_height}]
+
 place_macro -macro_name [staging_macro fakeram_256x128 0] -location [list $a0_x $macro_y] -orientation MY
 place_macro -macro_name [staging_macro fakeram_256x128 1] -location [list $a1_x $macro_y] -orientation R0
 place_macro -macro_name [staging_macro fakeram_256x64 1]  -location [list $b_x $macro_y] -orientation MY
-place_macro -macro_name [staging_macro fakeram_256x64 0]  -location [list $b_x [expr {$macro_y + $b_height}]] -orientation MY
+place_macro -macro_name [staging_macro fakeram_256x64 0]  -location [list $b_x [expr {$macro_y + $b_height + $b_gap}]] -orientation MY
 
 # ----------------------------------------------------------------------------
 # Channels

@@ -158,7 +158,7 @@ chain_wire $block $start [chain_end_fixed $chain] "scan_out\[15\]"
 # Scan enable tree
 # ----------------------------------------------------------------------------
 
-scan_buffer_enable scan_en BUFx4_ASAP7_75t_R 24
+scan_buffer_enable scan_en BUFx4_ASAP7_75t_R 16
 global_connect
 
 write_db $layout_dir/$stage.odb

@@ -52,10 +52,12 @@ clock_tree_synthesis \
 # Staging macros on the register tree
 # ----------------------------------------------------------------------------
 
-# Each macro takes the leaf net of the nearest tree buffer that drives
-# scan flops, so it is clocked with the feeder registers at its pins. Only
-# leaves reached from the clk port through buffers alone serve, since a leaf
-# behind a clock gate would gate the macro's clock too.
+# Each macro gets a buffer of its own beside its clock pin, driven from the
+# net that feeds the nearest tree buffer driving scan flops, so it is
+# clocked with the feeder registers at its pins. Hung on the leaf net itself,
+# the macro's pin and wire slowed that leaf's registers by 50 ps. Only leaves
+# reached from the clk port through buffers alone serve, since a leaf behind
+# a clock gate would gate the macro's clock too.
 proc ungated {block inst} {
     while {[string match BUF* [[$inst getMaster] getName]]} {
         set net [[$inst findITerm A] getNet]
@@ -109,9 +111,20 @@ foreach sram $srams {
     if {$best eq ""} {
         error "no ungated clock leaf for [$sram getName]"
     }
-    $pin connect [lindex $best 1]
-    puts [format "Staging macro %s on %s, %.1f um from its driver" [$sram getName] \
-        [[lindex $best 1] getName] [ord::dbu_to_microns $best_distance]]
+    set leaf [lindex $best 0]
+    set feed [[$leaf findITerm A] getNet]
+    regsub -all {[^A-Za-z0-9]+} [$sram getName] _ name
+    set name [string trim $name _]_clock
+    set buffer [odb::dbInst_create $block [$leaf getMaster] ${name}_buffer]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "Staging macro %s on %s, beside %s %.1f um away" [$sram getName] \
+        [$feed getName] [$leaf getName] [ord::dbu_to_microns $best_distance]]
 }
 
 # ----------------------------------------------------------------------------

@@ -49,9 +49,14 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 # Staging macros
 # ----------------------------------------------------------------------------
 
-# The macros' supplies are M4 stripes, which the M5 straps cross.
+# The macros' supplies are M4 stripes across their width. Each macro draws
+# up to 9 mW, and with only the core grid's M5 straps 5.4 um apart over them
+# the static drop at the B1 macro was 2.65%. Straps of their own, 1.08 um
+# apart, cross every stripe at 15 points.
 define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64} \
     -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_stripe -grid srams -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 0.300
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
