@@ -18,15 +18,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # Rails and M5/M6 straps feed the spine's cells. M7 straps cross the tiles
-# and the macros, and M8 and M9 carry the supply across the die.
+# and the macros, and M8 and M9 carry the supply across the die. At a 21.6
+# um pitch the M8 and M9 straps left a drop of 2.6% around the staging
+# macros, where a third of the power is drawn; at 7.2 um each feed point of
+# the integration notes still lies on a strap of its supply.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 4.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 7.2  -offset 4.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 7.2  -offset 4.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
