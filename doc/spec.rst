@@ -437,7 +437,8 @@ registers and queues within 40 um of the west edge, the command sequencer, the
 scaler and the packer, then the macro cluster with the feeders and the gather at
 the spine's middle, and the east half of the distribution. The four macros
 stand in a row with their pin edges facing two feeder channels: A0 and A1 face
-each other across the A channel, and B0 stacked on B1 faces the B channel. The
+each other across the A channel, and B0 stacked two rows above B1 faces the B
+channel. The
 link pins occupy the spine's span of the west edge. The ring and scan pins sit
 on the south edge at the mouths of the channels between the lower tiles. The
 top routes signals on M1 to M7.
@@ -447,7 +448,8 @@ top routes signals on M1 to M7.
 
 Tiles use M1 and M2 rails with M5 and M6 straps and present their supplies as M6
 pins. The top adds M7 straps, which also reach the tiles' M6 pins, and an M8 and
-M9 mesh that carries the power. The static drop limit of 3% is shared as 1.0%
+M9 mesh that carries the power. Over the staging macros, M5 straps 1.08 um apart
+cross the macros' M4 supply stripes. The static drop limit of 3% is shared as 1.0%
 inside the tile and 2.0% at the top, since the two add. IR analysis uses 6 mW
 for each 256x128 macro and 3.5 mW for each 256x64 macro.
 
