@@ -158,7 +158,34 @@ chain_wire $block $start [chain_end_fixed $chain] "scan_out\[15\]"
 # Scan enable tree
 # ----------------------------------------------------------------------------
 
+# Each tile's scan_en pin loads 17.5 fF and allows 281 ps of slew at SS.
+# Clustered with other loads, two tiles 100 um apart shared one leaf and
+# reached 307 ps, so every tile pin gets a buffer of its own beside it.
+set tile_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set enable_net  [[$block findBTerm scan_en] getNet]
+set tile_buffers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mxu_tile"} {
+        continue
+    }
+    set pin [$inst findITerm scan_en]
+    set net [odb::dbNet_create $block "[$inst getName]_scan_en"]
+    set buffer [odb::dbInst_create $block $tile_buffer "[$inst getName]_scan_en_buffer"]
+    $pin disconnect
+    $pin connect $net
+    [$buffer findITerm A] connect $enable_net
+    [$buffer findITerm Y] connect $net
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend tile_buffers $buffer
+}
+puts "scan stitch: [llength $tile_buffers] tile scan enable buffers"
+
 scan_buffer_enable scan_en BUFx4_ASAP7_75t_R 16
+foreach buffer $tile_buffers {
+    set_dont_touch [$buffer getName]
+}
 global_connect
 
 write_db $layout_dir/$stage.odb

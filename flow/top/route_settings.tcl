@@ -43,6 +43,12 @@ set top(sram_hold_margin) 20
 # this further hold margin, which sign-off's 0.5 ps miss there asked for.
 set top(link_hold_margin) 4
 
+# The routed top's link inputs keep hold cells only while setup at SS stays
+# under the first figure, and each cell leaves hold at FF above the second
+# (ps, on extracted routes with both corners loaded).
+set top(eco_setup_target) 15
+set top(eco_hold_target)  12
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -147,7 +147,8 @@ TOP_CORNERS = flow/top/route_settings.tcl flow/top/open_corners.tcl flow/top/rep
 $(eval $(call top_stage,8_cts,$(TOP_BUILD)/7_detail.odb,$(TOP_CORNERS)))
 $(eval $(call top_stage,9_global_route,$(TOP_BUILD)/8_cts.odb,$(TOP_CORNERS)))
 $(eval $(call top_stage,10_detail_route,$(TOP_BUILD)/9_global_route.odb,$(TOP_CORNERS)))
-$(eval $(call top_stage,11_fill,$(TOP_BUILD)/10_detail_route.odb,$(TOP_CORNERS)))
+$(eval $(call top_stage,10_eco,$(TOP_BUILD)/10_detail_route.odb,$(TOP_CORNERS)))
+$(eval $(call top_stage,11_fill,$(TOP_BUILD)/10_eco.odb,$(TOP_CORNERS)))
 $(eval $(call top_stage,12_final,$(TOP_BUILD)/11_fill.odb,$(TOP_CORNERS)))
 
 $(TOP_BUILD)/8_cts.hash: | $(TOP_FAST_LIBS)
