@@ -10,14 +10,16 @@ design = "designs/mxu_top.json"
 # tool of the run gets twice its usual time.
 patience = 2
 
-# The tile's hand-off views, from the tile's own layout.
+# The tile's hand-off views, from the tile's own layout, and the top's
+# build folder, which a trial layout in a folder of its own replaces with -D.
 [vars]
 tile = "build/tile/views"
+top  = "build/top"
 
 [files]
-synth = "build/top/synth/mxu_top.v"
-def   = "build/top/12_final.def"
-gds   = "build/top/mxu_top.gds"
+synth = "$top/synth/mxu_top.v"
+def   = "$top/12_final.def"
+gds   = "$top/mxu_top.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
