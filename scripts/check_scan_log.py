@@ -222,7 +222,8 @@ def is_scan_flop(cell):
     return cell.startswith("SDF")
 
 
-# Scan inputs that a net reaches through buffers and inverters, each with the
+# Scan inputs that a net reaches through buffers and inverters (repair also
+# uses the clock inverters CKINVDC as buffers), each with the
 # parity of the inverters on its way, and the parity with which it reaches
 # the output port (None where it does not).
 def scan_loads(design, net, port):
@@ -241,8 +242,8 @@ def scan_loads(design, net, port):
             cell, _, pins = design.cells[index]
             if is_scan_flop(cell) and pin == "SI":
                 flops.append((index, parity))
-            elif re.match(r"(BUF|HB|INV)", cell) and pin == "A" and "Y" in pins:
-                pending.append((pins["Y"], parity ^ cell.startswith("INV")))
+            elif re.match(r"(BUF|HB|INV|CKINV)", cell) and pin == "A" and "Y" in pins:
+                pending.append((pins["Y"], parity ^ bool(re.match(r"(INV|CKINV)", cell))))
     return flops, reaches
 
 
