@@ -19,10 +19,10 @@ This document gives what the cluster must provide around the block.
 port budgets count from the mean clock arrival at the unit's link registers, so
 the cluster's tree must deliver ``clk`` to the cores' link registers at the
 same time. The insertion delay from the ``clk`` pin to those registers is given
-in the block's Liberty view and in the release figures. In the top's first
+in the block's Liberty view and in the release figures. In the top's whole
 sign-off run the mean arrival of clk at its 439 link port registers was
-367 ps at SS, 273 ps at TT and 221 ps at FF, with every port register within
-19 ps of it. ``ring_clk`` is the
+355 ps at SS, 261 ps at TT and 210 ps at FF, with every port register within
+26 ps of it. ``ring_clk`` is the
 register ring's clock at 4.0 ns and enters on the south edge. The two clocks
 are asynchronous, and the block crosses between them internally.
 

@@ -144,3 +144,32 @@ Area is the die area. The record of each run gives its cause and details.
      - 7
      - 17
      - 85,577
+   * - top
+     - Hand-off tile abstract, macro clock buffers, kept port buffers, top
+       sign-off runs, section 4
+     - GDS
+     - 8.7
+     - 0
+     - 10.1
+     - 349
+     - 0
+     - 85,577
+   * - top
+     - M8 and M9 straps at 7.2 um, top sign-off runs, section 5
+     - GDS
+     - 3.2
+     - 0
+     - 10.1
+     - 329
+     - 0
+     - 85,577
+   * - top
+     - Link input ECO and tile scan enable buffers, top sign-off runs,
+       sections 6 and 7
+     - GDS
+     - 15.3
+     - 0
+     - 9.2
+     - 260
+     - 0
+     - 85,577

@@ -19,21 +19,24 @@ node that loads the scaler's channel table.
 
 The table gives each target of the requirements against the measured result,
 with the run that measured it. The figures come from the layouts built at commit
-`2fb8171`: the tile's whole sign-off run, and for the top its first whole
-sign-off run without DRC and a timing re-run after the fixes (runs/top_signoff.rst).
+`122943a`: the tile's whole sign-off run and the top's whole sign-off run with
+DRC (runs/tile_route.rst and runs/top_signoff.rst), and the project's own
+checks on the same layouts.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
 | Clock `clk` | 941 ps | 941 ps | 941 ps | sign-off |
-| Setup slack, SS 0.63 V 100 C, OCV 5% | >= 0 | +58.8 ps | +9.9 ps | sign-off, `slack` |
-| Hold slack, FF and SS | >= 0 | +8.4 ps (FF) | +9.8 ps (FF) | sign-off, `slack` |
+| Setup slack, SS 0.63 V 100 C, OCV 5% | >= 0 | +58.8 ps | +15.7 ps | sign-off, `slack` |
+| Hold slack, FF and SS | >= 0 | +8.4 ps (FF) | +8.4 ps (FF) | sign-off, `slack` |
+| Flat timing across the hierarchy, func and shift | >= 0 | | +7.3 ps setup SS, +9.2 ps hold FF | `make check-top-flat` |
 | Sustained MACs per cycle (requirement 8) | >= 126 | | 127.57 | bench `test=workload` |
 | Row readout latency | <= 14 cycles | | 14 | bench `test=latency` |
-| SLVT share of cells | <= 25% | 8.5% | 13.6% | `scripts/vt_share.py` |
+| SLVT share of cells | <= 25% | 8.5% | 13.4% | `scripts/vt_share.py` |
 | Starting utilization of the tile | 54% | 54.2% | | floorplan report |
 | Top outline | about 2:1 | | 388.4 x 220.3 um, 1.76:1 (missed) | `scripts/check_top_floorplan.tcl` |
 | Channels between tiles | <= 12 um | | 9.99 um | `make check-top-channels` |
-| Static IR drop | 1.0% tile, 2.0% top | 0.25% | 2.65% VDD, 2.34% VSS (missed) | sign-off, `ir` |
+| Clock skew, registers from the mean arrival | <= 47 ps | 9.5 ps SS, 6.7 ps FF | 23.6 ps SS, 21.5 ps FF | `make check-tile-clock`, `make check-top-clock` |
+| Static IR drop | 1.0% tile, 2.0% top | 0.25% | 1.18% VDD, 1.03% VSS | sign-off, `ir` |
 | Routing layers | M1-M6 tile, M1-M7 top | M2-M6 | M2-M7, supply M8-M9 | sign-off, `routing` |
 | Cells | about 26,000 a tile, 18,000 top logic | 16,457 | 24,892 | synthesis |
 | Coverage, lines and branches | >= 90% | | 100%, 100% | sign-off, `coverage` |
@@ -41,17 +44,26 @@ sign-off run without DRC and a timing re-run after the fixes (runs/top_signoff.r
 
 ## Status
 
-The tile is signed off: its whole sign-off run gave `SIGNOFF PASS mxu_tile:
-27 passed`, and its own checks pass. The top is **not signed off**. Its
-first whole run, without DRC, passed 22 checks, among them the bench,
-coverage, mutants, gate simulation, equivalence, LVS, power and the goals,
-and failed on the items listed in `signoff/pending`: the static IR drop at
-the B1 staging macro (2.65% against 2.0%), one M4 spacing marker at that
-macro, clock pin slew on 7 pins, a port buffer on `ring_rst_n`, scan enable
-slew on 21 pins after the last repair, and the record. DRC has not been run
-on the top. The top's outline is 1.76:1 rather than about 2:1, and its own
-clock check finds registers up to 71 ps from the mean arrival at SS against
-47 ps. These are the next work.
+Both levels are signed off by the sign-off command. The tile's whole run
+gave `SIGNOFF PASS mxu_tile: 27 passed`, and the top's whole run, DRC
+included, gave `SIGNOFF PASS mxu_top: 29 passed` and recorded its figures
+in `runs/signoff.csv`. The project's own checks pass at both levels: scan
+shift through every chain, the four-state reset check, flat timing in both
+modes at SS and FF, SLVT share, utilization, channel widths, clock skew and
+insertion delay.
+
+What stays open is listed in `signoff/pending` and in the run records:
+
+- The top's outline is 1.76:1 rather than about 2:1, because the tiles came
+  out smaller than the plan's estimate while the spine is set by the staging
+  macros (own check, pending row `top_aspect`).
+- The top's DRC ran on the 180 of 897 windows that the sign-off command
+  draws. The staging macros have no layout in the kit and are black boxes,
+  so their power, timing and IR figures are estimates.
+- Two mutants of the load lane's accept term survive. They delay one
+  acceptance by a cycle without changing any result, and no test yet holds
+  acceptance to its cycle (runs/top_signoff.rst, section 7).
+- The top has no hand-off LEF abstract or Liberty views of its own yet.
 
 The RTL is frozen at commit `b6bed6d`. Later RTL changes need a reason from
 a report, a review finding or a failing test.
@@ -65,12 +77,10 @@ What is closed:
   runs pass, with coverage at 100% of lines and branches and 29 of 30 mutants
   caught.
 - Both levels laid out to GDS with their own scripts, from synthesis through
-  floorplan, scan, placement, clock tree, routing and fill.
-- The tile's sign-off, and its hand-off views (LEF abstract and SS, TT and FF
-  Liberty).
-
-What is open is listed in `signoff/pending`, one row per miss with its figure
-and cause, and in the run records under `runs/`.
+  floorplan, scan, placement, clock tree, routing, a hold ECO at the top and
+  fill, and both signed off.
+- The tile's hand-off views (LEF abstract and SS, TT and FF Liberty), which
+  the top is built from.
 
 ## Building and checking
 
