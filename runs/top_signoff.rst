@@ -288,12 +288,18 @@ no input of it), with eight jobs and ``--record``, in 67 minutes
      - 16 figures written to runs/signoff.csv
 
 Both surviving mutants change ``read_pointer == write_pointer`` in the
-accept term of the two-entry load lane A (``rtl/load_lane.sv``). With the
-lane full and both pointers at entry 1, the mutant refuses a new beat for
-one cycle while the oldest one leaves, and accepts it in the next. Results
-and their order are unchanged, so the testbench, which checks results and
-not the cycle of each acceptance, does not see it. No test yet holds the
-lane's acceptance to its cycle, and this weakness stays listed.
+accept term of the two-entry load lane A (``rtl/load_lane.sv``). The
+control mutant holds the comparison at 1. It differs only where the write
+entry is valid while the pointers differ, which a two-entry ring never
+reaches, since its write entry is valid only when the lane is full and
+both pointers are equal. It is equivalent in every reachable state, but the
+command's proof from a start of zeros did not settle it. The other mutant
+compares the read pointer with 0. With the lane full and both pointers at
+entry 1, it refuses a new beat for one cycle while the oldest one leaves
+and takes it in the next, which moves one ``link_in_credit`` pulse by a
+cycle. Results and their order are unchanged. The specification fixes no
+cycle for a credit, and the testbench checks credits by count and bound,
+so no test yet tells the two apart. Both stay listed as weaknesses.
 
 8. Checks of the final layout
 =============================

@@ -60,9 +60,10 @@ What stays open is listed in `signoff/pending` and in the run records:
 - The top's DRC ran on the 180 of 897 windows that the sign-off command
   draws. The staging macros have no layout in the kit and are black boxes,
   so their power, timing and IR figures are estimates.
-- Two mutants of the load lane's accept term survive. They delay one
-  acceptance by a cycle without changing any result, and no test yet holds
-  acceptance to its cycle (runs/top_signoff.rst, section 7).
+- Two mutants of the load lane's accept term survive. One is equivalent in
+  every reachable state. The other moves one `link_in_credit` pulse by a
+  cycle without changing any result, and no test yet holds a credit to its
+  cycle (runs/top_signoff.rst, section 7).
 - The top has no hand-off LEF abstract or Liberty views of its own yet.
 
 The RTL is frozen at commit `b6bed6d`. Later RTL changes need a reason from
