@@ -12,6 +12,12 @@ abstract, gate-level netlist, Liberty timing views, parasitics and constraints.
 The ports and the protocols are specified in the Orchid-MXU interface document.
 This document gives what the cluster must provide around the block.
 
+Each timing view is written with one corner loaded, from constraints that set
+no drivers, loads, uncertainty or derates, so the cluster's constraints must
+give them. The views hold the port arcs of both clocks, with ``scan_en`` free
+so that the scan arcs are present for the shift mode. The abstract gives the
+M9 straps as the pins of ``VDD`` and ``VSS``.
+
 1. Clocks
 =========
 

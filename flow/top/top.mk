@@ -207,6 +207,31 @@ route-top: $(TOP_BUILD)/12_final.odb
 gds-top: $(TOP_GDS) $(TOP_BUILD)/reports/12_final.png
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# One session for each corner, as for the tile, from constraints without
+# drivers, loads, uncertainty or derates. The abstract comes with the slow
+# view.
+TOP_VIEWS    = $(TOP_BUILD)/views
+TOP_VIEW_LEF = $(TOP_VIEWS)/mxu_top.lef
+TOP_VIEW_SDC = constraints/mxu_top_view.sdc
+top_view_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS) $(SRAM_LIBS) $(TILE_FINAL_DIR)/mxu_tile_SS.lib,$(if $(filter FF,$(1)),$(TOP_FAST_LIBS) $(SRAM_LIBS) $(TILE_FINAL_DIR)/mxu_tile_FF.lib,$(TILE_TYPICAL_LIBS) $(SRAM_LIBS) $(TILE_FINAL_DIR)/mxu_tile_TT.lib))
+
+$(TOP_VIEWS)/mxu_top_%.lib: $(TOP_BUILD)/12_final.odb flow/top/views.tcl $(TOP_VIEW_SDC) \
+                            | $(SLOW_LIBS) $(TOP_FAST_LIBS) $(TILE_TYPICAL_LIBS)
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_INPUT=$(TOP_BUILD)/12_final.odb VIEW_CORNER=$* VIEW_DIR=$(@D) \
+	  VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SPEF=$(TOP_BUILD)/12_final.spef VIEW_LIBS="$(call top_view_libs,$*)" \
+	  VIEW_LEF=$(if $(filter SS,$*),$(TOP_VIEW_LEF)) \
+	  $(call layout,flow/top/views.tcl,$(TOP_BUILD)/logs/views_$*.log)
+
+$(TOP_VIEW_LEF): $(TOP_VIEWS)/mxu_top_SS.lib
+
+.PHONY: views-top
+views-top: $(TOP_VIEW_LEF) $(foreach corner,SS TT FF,$(TOP_VIEWS)/mxu_top_$(corner).lib)
+
+# ============================================================================
 # Checks of the final top
 # ============================================================================
 

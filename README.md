@@ -64,7 +64,9 @@ What stays open is listed in `signoff/pending` and in the run records:
   every reachable state. The other moves one `link_in_credit` pulse by a
   cycle without changing any result, and no test yet holds a credit to its
   cycle (runs/top_signoff.rst, section 7).
-- The top has no hand-off LEF abstract or Liberty views of its own yet.
+- The top's hand-off views (`make views-top`: LEF abstract with the M9
+  straps as supply pins, and SS, TT and FF Liberty) are written but not yet
+  read back by any check.
 
 The RTL is frozen at commit `b6bed6d`. Later RTL changes need a reason from
 a report, a review finding or a failing test.
