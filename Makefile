@@ -348,7 +348,10 @@ SIGNOFF_STEPS = signoff-tile check-tile signoff-top check-top
 signoff:
 	@failed=; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  start=$$(date +%s); echo "signoff: $$step started $$(date -u +%FT%TZ)"; \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; \
+	  else result=failed; failed="$$failed $$step"; fi; \
+	  echo "signoff: $$step $$result after $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
