@@ -12,6 +12,10 @@ LAYPNR    ?= laypnr
 EQCHECK   ?= eqcheck
 POPPY     ?= poppy
 
+# Synthesis and layout repeat exactly only at a fixed thread count, so the
+# make files pin LAYOUT_THREADS for each level.
+LAYOUT_THREADS ?= $(THREADS)
+
 # Every run has a time limit, in seconds.
 SYNTH_TIMEOUT  ?= 1800
 LAYOUT_TIMEOUT ?= 3600
@@ -30,7 +34,7 @@ synthesize = \
 	SYNTH_BLACKBOXES="$(6)" \
 	SYNTH_LIBS="$(SYNTH_LIBS) $(7)" \
 	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
-	SYNTH_THREADS=$(THREADS) \
+	SYNTH_THREADS=$(LAYOUT_THREADS) \
 	timeout $(SYNTH_TIMEOUT) $(GATESYN) --run-record $(2)/run.json tools/synth.tcl $(1) > $(2)/synth.log 2>&1
 
 # Word-level reference of the RTL for the equivalence check.
@@ -46,7 +50,7 @@ reference = \
 
 # $(call layout,SCRIPT,LOG)
 # The log holds the whole run; its end is shown when a step fails.
-layout = timeout $(LAYOUT_TIMEOUT) $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null \
+layout = timeout $(LAYOUT_TIMEOUT) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null \
 	|| { tail -n 20 $(2); false; }
 
 # ----------------------------------------------------------------------------
