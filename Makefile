@@ -7,6 +7,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS      ?= 6
+TILE_THREADS := 6
+TOP_THREADS  := 4
 FLOW_HOME    ?= /opt/orfs/flow
 KLAYOUT      ?= klayout
 OPENROAD     ?= openroad
@@ -121,12 +123,17 @@ $(TILE_DIR)/%: export LAYOUT_LIBS    = $(SLOW_LIBS)
 $(TILE_DIR)/%: export LAYOUT_LEFS    = $(TECH_LEF) $(CELL_LEFS)
 $(TILE_DIR)/%: export PLATFORM_DIR  := $(PLATFORM_DIR)
 
+# The tile's synthesis and layout run at its own fixed thread count, which
+# is part of every stage's hash.
+$(TILE_SYNTH)/%: LAYOUT_THREADS = $(TILE_THREADS)
+$(TILE_DIR)/%: LAYOUT_THREADS = $(TILE_THREADS)
+
 # $(call tile_stage,STAGE,PREVIOUS_OUTPUT,EXTRA_SCRIPTS)
 define tile_stage
 $(TILE_DIR)/$(1).hash: $(2) flow/tile/$(1).tcl $(3) $(TILE_COMMON) FORCE
-	$$(call hash_inputs,$$(filter-out FORCE,$$^),THREADS=$(THREADS))
+	$$(call hash_inputs,$$(filter-out FORCE,$$^),THREADS=$(TILE_THREADS))
 
-$(TILE_DIR)/$(1).odb: $(TILE_DIR)/$(1).hash
+$(TILE_DIR)/$(1).odb: $(TILE_DIR)/$(1).hash | $(SLOW_LIBS) $(FAST_LIBS)
 	@mkdir -p $(TILE_DIR)/logs $(TILE_DIR)/reports
 	LAYOUT_STAGE=$(1) LAYOUT_INPUT=$(2) $$(call layout,flow/tile/$(1).tcl,$(TILE_DIR)/logs/$(1).log)
 	@cat $(TILE_DIR)/reports/$(1).txt

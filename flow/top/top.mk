@@ -4,6 +4,10 @@
 # ============================================================================
 
 TOP_BUILD = build/top
+
+# The top's synthesis and layout run at its own fixed thread count, which is
+# part of every stage's hash.
+$(TOP_BUILD)/%: LAYOUT_THREADS = $(TOP_THREADS)
 TOP_FILES = $(call json_files,designs/mxu_top.json)
 TOP_SDC   = constraints/mxu_top_func.sdc
 
@@ -120,9 +124,9 @@ top_layout = \
 # $(call top_stage,STAGE,PREVIOUS_OUTPUT,EXTRA_SCRIPTS)
 define top_stage
 $(TOP_BUILD)/$(1).hash: $(2) flow/top/$(1).tcl $(3) $(TOP_COMMON) FORCE
-	$$(call hash_inputs,$$(filter-out FORCE,$$^),THREADS=$(THREADS))
+	$$(call hash_inputs,$$(filter-out FORCE,$$^),THREADS=$(TOP_THREADS))
 
-$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).hash
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).hash | $(SLOW_LIBS) $(FAST_LIBS)
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	$$(top_layout) LAYOUT_STAGE=$(1) LAYOUT_INPUT=$(2) \
 	  $$(call layout,flow/top/$(1).tcl,$(TOP_BUILD)/logs/$(1).log)
@@ -151,7 +155,14 @@ $(eval $(call top_stage,10_eco,$(TOP_BUILD)/10_detail_route.odb,$(TOP_CORNERS)))
 $(eval $(call top_stage,11_fill,$(TOP_BUILD)/10_eco.odb,$(TOP_CORNERS)))
 $(eval $(call top_stage,12_final,$(TOP_BUILD)/11_fill.odb,$(TOP_CORNERS)))
 
-$(TOP_BUILD)/8_cts.hash: | $(TOP_FAST_LIBS)
+$(TOP_BUILD)/8_cts.hash: | $(TOP_FAST_LIBS) tile-final-views
+
+# Planning views of the tile serve the top up to placement. A top routed for
+# hand-off needs the tile's own hand-off views, which make finds when it
+# starts, so the clock tree stage stops without them.
+.PHONY: tile-final-views
+tile-final-views:
+	@$(if $(tile_final),:,echo "the tile's hand-off views are missing: make tile first"; false)
 
 $(TOP_BUILD)/12_final.def $(TOP_BUILD)/12_final.v $(TOP_BUILD)/12_final.spef: $(TOP_BUILD)/12_final.odb ;
 
