@@ -279,7 +279,7 @@ define tile_clock
 	CHECK_DB=$(TILE_FINAL_DB) CHECK_SPEF=$(TILE_DIR)/12_final.spef CLOCK_SDC=$(TILE_SDC) \
 	  CLOCK_CORNER=$(1) CLOCK_LIBS="$(2)" CLOCK_REPORT=$(TILE_DIR)/reports/clock_$(1).txt \
 	  $(call layout,scripts/tile_clock.tcl,$(TILE_DIR)/logs/clock_$(1).log); \
-	  status=$$$$?; cat $(TILE_DIR)/reports/clock_$(1).txt; exit $$$$status
+	  status=$$?; cat $(TILE_DIR)/reports/clock_$(1).txt; exit $$status
 endef
 
 check-tile-clock: $(TILE_FINAL_DB) | $(SLOW_LIBS) $(TILE_FAST_LIBS)
