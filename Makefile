@@ -267,6 +267,7 @@ check-tile-scan: $(TILE_SCAN_NETLIST) $(TILE_SIM)/cells_L.v $(TILE_SIM)/cells_SL
 	$(call tile_file_list,$(TILE_SIM)/scan.f,$(TILE_SCAN_NETLIST),scripts/tile_scan_tb.sv)
 	$(call gate_simulation,$(TILE_SIM)/scan.f,tile_scan_tb,$(TILE_SIM)/scan.log)
 	python3 scripts/check_scan_log.py $(TILE_SIM)/scan.log $(TILE_DIR)/reports/check_floorplan.txt \
+	  --top mxu_tile --netlist $(TILE_SCAN_NETLIST) --clock clk \
 	  | tee $(TILE_DIR)/reports/check_scan.txt; exit $${PIPESTATUS[0]}
 
 check-tile-reset: $(TILE_RESET_NETLIST) $(TILE_SIM)/cells_L.v $(TILE_SIM)/cells_SL.v

@@ -462,7 +462,9 @@ has four chains. The top has sixteen chains at its pins. Top chains 0 to 13
 each hold two chains of one tile (tiles 0 to 6) and a share of the top's own
 ``clk`` registers, chain 14 holds the four chains of tile 7, and chain 15 holds
 the ``ring_clk`` registers alone, so that no chain crosses between the clocks.
-No chain ends on the first stage of a synchronizer.
+Each chain holds flip-flops of exactly one clock, which is ``ring_clk`` for top
+chain 15 and ``clk`` for every other chain of the top and of the tile. No chain
+ends on the first stage of a synchronizer.
 
 11. Verification
 ================

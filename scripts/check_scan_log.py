@@ -22,7 +22,7 @@ def report_chains(path):
         if found:
             length = int(found.group(2))
             expected[int(found.group(1))] = (length, length % 2)
-    return expected, []
+    return expected
 
 
 # ----------------------------------------------------------------------------
@@ -55,6 +55,7 @@ class Module:
     def __init__(self, name):
         self.name = name
         self.widths = {}
+        self.directions = {}
         self.instances = []
         self.assigns = []
 
@@ -126,9 +127,11 @@ class Parser:
                         self.take(",")
                         names.append(self.take())
                     self.take(";")
-                    if width:
-                        for name in names:
+                    for name in names:
+                        if width:
                             module.widths[name] = width
+                        if keyword != "wire":
+                            module.directions[name] = keyword
                     continue
                 if keyword == "assign":
                     target = self.expression(module)
@@ -176,6 +179,12 @@ class Design:
         for index, (_, _, pins) in enumerate(self.cells):
             for pin, net in pins.items():
                 self.loads.setdefault(net, []).append((index, pin))
+
+        self.inputs = {}
+        for port, direction in self.top.directions.items():
+            if direction == "input":
+                for bit in self.top.bits(port):
+                    self.inputs[self.net(("", bit))] = bit
 
     def net(self, key):
         root = key
@@ -247,12 +256,79 @@ def scan_loads(design, net, port):
     return flops, reaches
 
 
-def netlist_chains(paths, top):
+# Output pins of the library cells. A net without exactly one of them and
+# without a top-level input has no driver that the clock trace can follow.
+OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
+
+
+# Top-level input that drives a net through buffers, inverters and the CLK
+# input of clock gates, or why none does. Results are kept per net in roots.
+def clock_root(design, net, roots):
+    path = []
+    root = None
+    while root is None:
+        if net in roots:
+            root = roots[net]
+            break
+        if net in path:
+            root = (None, "a loop in its clock net")
+            break
+        path.append(net)
+        if net in design.inputs:
+            root = (design.inputs[net], None)
+            break
+        drivers = [(index, pin) for index, pin in design.loads.get(net, []) if pin in OUTPUTS]
+        if len(drivers) != 1:
+            root = (None, f"{len(drivers)} drivers on its clock net")
+            break
+        index, pin = drivers[0]
+        cell, name, pins = design.cells[index]
+        if re.match(r"(BUF|HB|INV|CKINV)", cell) and pin == "Y" and "A" in pins:
+            net = pins["A"]
+        elif cell.startswith("ICG") and pin == "GCLK" and "CLK" in pins:
+            net = pins["CLK"]
+        else:
+            root = (None, f"its clock from {cell} {name}.{pin}")
+    for step in path:
+        roots[step] = root
+    return root
+
+
+def chain_clocks(design, members, clocks):
+    lines = []
+    roots = {}
+    for k, flops in sorted(members.items()):
+        wanted = clocks.get(k, clocks.get(None))
+        counts = {}
+        faults = []
+        for index in flops:
+            _, name, pins = design.cells[index]
+            clock, reason = clock_root(design, pins["CLK"], roots) if "CLK" in pins else (None, "no clock net")
+            counts[clock or "untraced"] = counts.get(clock or "untraced", 0) + 1
+            if clock is None:
+                faults.append(f"{name} has {reason}")
+            elif wanted is not None and clock != wanted:
+                faults.append(f"{name} is clocked by {clock}")
+        tally = ", ".join(f"{clock} {count}" for clock, count in sorted(counts.items()))
+        lines.append((wanted is not None and not faults,
+                      f"chain {k}: {len(flops)} flops, clock {wanted or 'not given'}, flops by clock: {tally}"))
+
+        # A mixed chain can hold thousands of foreign flops, so only the
+        # first few are named.
+        for fault in faults[:5]:
+            lines.append((False, f"chain {k}: {fault}"))
+        if len(faults) > 5:
+            lines.append((False, f"chain {k}: {len(faults) - 5} more flops off clock {wanted}"))
+    return lines
+
+
+def netlist_chains(paths, top, clocks):
     design = Design(paths, top)
     if "scan_in" not in design.top.widths:
         raise NetlistError(f"no scan_in bus on {top}")
     chains = sorted(int(re.search(r"\d+", port).group()) for port in design.top.bits("scan_in"))
     expected = {}
+    members = {}
     lines = []
     chained = 0
     for k in chains:
@@ -262,6 +338,7 @@ def netlist_chains(paths, top):
         inversions = 0
         fault = ""
         visited = set()
+        chain_flops = []
         last = "scan_in"
         while True:
             flops, reaches = scan_loads(design, net, port)
@@ -277,6 +354,7 @@ def netlist_chains(paths, top):
                 fault = f"a loop at {name}"
                 break
             visited.add(index)
+            chain_flops.append(index)
             length += 1
             inversions += parity + 1
             last = name
@@ -291,8 +369,10 @@ def netlist_chains(paths, top):
             lines.append((False, f"chain {k}: scan_in[{k}] to scan_out[{k}] broken, {fault}"))
         else:
             expected[k] = (length, inversions % 2)
+            members[k] = chain_flops
     flops = sum(1 for cell, _, _ in design.cells if is_scan_flop(cell))
     lines.append((flops > 0 and chained == flops, f"{chained} of {flops} scan flops of the netlist in the chains"))
+    lines += chain_clocks(design, members, clocks)
     return expected, lines
 
 
@@ -305,21 +385,32 @@ parser.add_argument("simulation_log")
 parser.add_argument("floorplan_report", nargs="?")
 parser.add_argument("--netlist", action="append", default=[])
 parser.add_argument("--top")
+parser.add_argument("--clock", action="append", default=[], metavar="[CHAIN=]PORT",
+                    help="clock of every chain, or of one chain")
 options = parser.parse_args()
 
+# The chains' clocks can only be traced in a netlist, so one is required
+# even where the lengths come from the database.
+if not (options.netlist and options.top):
+    parser.error("give the netlists and --top")
+
+clocks = {}
+for setting in options.clock:
+    chain, _, port = setting.rpartition("=")
+    if (chain and not chain.isdigit()) or not port:
+        parser.error(f"--clock {setting}: give PORT or CHAIN=PORT")
+    clocks[int(chain) if chain else None] = port
+
+sources = []
 if options.floorplan_report:
-    source = "the database"
-    expected, lines = report_chains(options.floorplan_report)
-elif options.netlist and options.top:
-    source = "the netlist"
-    try:
-        expected, lines = netlist_chains(options.netlist, options.top)
-    except (NetlistError, OSError) as error:
-        print(f"FAIL  netlist: {error}")
-        print("CHECK FAIL")
-        sys.exit(1)
-else:
-    parser.error("give a floorplan report, or the netlists and --top")
+    sources.append(("the database", report_chains(options.floorplan_report)))
+try:
+    expected, lines = netlist_chains(options.netlist, options.top, clocks)
+except (NetlistError, OSError) as error:
+    print(f"FAIL  netlist: {error}")
+    print("CHECK FAIL")
+    sys.exit(1)
+sources.append(("the netlist", expected))
 
 measured = {}
 broken = []
@@ -331,25 +422,34 @@ for line in open(options.simulation_log):
     if found:
         broken.append(int(found.group(1)))
 
-failed = not expected
+failed = False
+for source, expected in sources:
+    if not expected:
+        print(f"FAIL  no whole chain in {source}")
+        failed = True
 for ok, text in lines:
     print(f"{'pass' if ok else 'FAIL'}  {text}")
     failed |= not ok
-for chain in sorted(set(expected) | set(measured) | set(broken)):
+
+chains = set(measured) | set(broken)
+for _, expected in sources:
+    chains |= set(expected)
+for chain in sorted(chains):
     if chain in broken or chain not in measured:
         print(f"FAIL  chain {chain}: no shift seen from scan_in[{chain}] to scan_out[{chain}]")
         failed = True
         continue
     length, inverted = measured[chain]
-    if chain not in expected:
-        print(f"FAIL  chain {chain}: {length} cycles, but no whole chain {chain} in {source}")
-        failed = True
-        continue
-    flops, polarity = expected[chain]
-    ok = length == flops and inverted == polarity
-    print(f"{'pass' if ok else 'FAIL'}  chain {chain}: {length} cycles, {'inverted' if inverted else 'true'}, "
-          f"{flops} flops {'inverting' if polarity else 'not inverting'} in {source}")
-    failed |= not ok
+    for source, expected in sources:
+        if chain not in expected:
+            print(f"FAIL  chain {chain}: {length} cycles, but no whole chain {chain} in {source}")
+            failed = True
+            continue
+        flops, polarity = expected[chain]
+        ok = length == flops and inverted == polarity
+        print(f"{'pass' if ok else 'FAIL'}  chain {chain}: {length} cycles, {'inverted' if inverted else 'true'}, "
+              f"{flops} flops {'inverting' if polarity else 'not inverting'} in {source}")
+        failed |= not ok
 
 print("CHECK FAIL" if failed else "CHECK PASS")
 sys.exit(1 if failed else 0)

@@ -32,6 +32,7 @@ check-top-scan: $(TILE_SIM)/cells_L.v $(TILE_SIM)/cells_SL.v
 	$(call gate_simulation,$(TOP_SIM)/scan.f,top_scan_tb,$(TOP_SIM)/scan.log); simulation=$$?; \
 	  python3 scripts/check_scan_log.py $(TOP_SIM)/scan.log --top mxu_top \
 	    --netlist $(TOP_SIM)/scan_mxu_top.v --netlist $(TOP_SIM)/scan_mxu_tile.v \
+	    --clock clk --clock 15=ring_clk \
 	    | tee $(TOP_REPORTS)/check_scan.txt; \
 	  check=$${PIPESTATUS[0]}; [ $$simulation -eq 0 ] && [ $$check -eq 0 ]
 
