@@ -11,7 +11,10 @@ The plan was reviewed against the requirements by readers who had no part in
 it. Each finding below gives the failing case, its severity, the fix now in the
 specification, and the testbench run or flow run that covers it. Runs named
 ``test=...`` are runs of the top-level testbench, and every one of them passes
-on the frozen RTL.
+on the frozen RTL. Findings FP-1 to FP-8 come from the review of a revised
+floorplan that laid the staging macros on their side for a 2:1 outline. That
+revision was not adopted, and its findings that also hold for the built
+floorplan are fixed in the specification.
 
 1. Findings
 ===========
@@ -113,6 +116,65 @@ The findings are listed below.
        node refuses one that arrives.
      - ``test=ring_table`` sends a write and a commit while a commit is held
        and checks the refusals and the table in use.
+
+   * - FP-1
+     - Revised floorplan with the macros on their side: a B feeder register
+       at the B macros' pins (x 262 to 327 um) reaches tile 0's pins over
+       236 to 324 um of wire, beyond the 230 um budget of one cycle.
+     - high
+     - The revision was not adopted (FP-3). A revision that turns the macros
+       must place the B bank register near the die's centre.
+     - Not applicable to the built floorplan, whose B stack lies at the
+       spine's middle. The whole top sign-off (slack) covers it.
+   * - FP-2
+     - The tiles stand 97.092 um apart, which is not a multiple of the
+       0.048 um M5 pitch, so the tiles' pins miss the top's M5 tracks by a
+       different offset in each column.
+     - low
+     - None: the router enters every tile pin off its tracks.
+     - Whole top sign-off (routing and LVS: no open, no marker).
+   * - FP-3
+     - A turned macro's M4 pins lie on its north or south edge inside its
+       M4 obstruction. A via on a pin needs M4 beyond the pin's 24 nm
+       square, which overlaps the obstruction.
+     - high
+     - The macros stay upright and the outline stays at 1.76:1, listed as
+       pending.
+     - Layout attempts 1 and 3 of the outline record (2,064 router
+       violations; no access point for 812 pins).
+   * - FP-4
+     - Revised floorplan: the lower band of 28.35 um carries about 860
+       wires across the cut between A0 and A1 against about 1,030 tracks
+       on M4 and M6.
+     - medium
+     - The revision was not adopted (FP-3).
+     - Layout attempt 1 of the outline record (global routing within the
+       current design's overflow).
+   * - FP-5
+     - The power grid section gave no width or pitch for the M7, M8 and M9
+       straps, so the drop at the macros could not be recomputed.
+     - medium
+     - Widths and pitches are now given in the specification's power grid
+       section.
+     - Whole top sign-off (ir: 1.18% against 2.0%).
+   * - FP-6
+     - The load budget named the input register to the SRAM, while a beat
+       leaves the 8-entry input queue into a holding register at the macro.
+     - low
+     - The budget row names the queue's read and the holding register.
+     - Whole top sign-off (slack).
+   * - FP-7
+     - Revised floorplan: a 56 um link region ends 1.4 um short of A0,
+       inside a 2 um halo.
+     - low
+     - The revision was not adopted (FP-3).
+     - Not applicable to the built floorplan.
+   * - FP-8
+     - The outline's width follows from edges of 5.022 um, not the 5 um that
+       the text gave.
+     - low
+     - The floorplan section gives 5.022 um.
+     - Floorplan check (outline 388.422 x 220.320 um).
 
 2. Cases found not to hold
 ==========================

@@ -353,8 +353,9 @@ registers. The main paths are budgeted below.
        follows the register
    * - Ring pin to register
      - 4,000 - 1,800 - 28 = 2,172 ps
-   * - Input register to SRAM
-     - One cycle for about 180 um of wire and the write multiplexer
+   * - Input queue to the holding register at a macro
+     - One cycle for the queue's 8-to-1 read and up to about 210 um of wire
+       (to B1's write pins)
    * - SRAM to feeder register
      - 941 - 240 - 28 - setup, about 600 ps, so the register sits at the
        macro's pin edge
@@ -426,11 +427,16 @@ the 12 um limit. The plan's spine of 92 um left 4 um above and below the
 upright 84 um A macros, and every wire to the tile pins in front of the macros
 runs along those strips, which overflowed in global routing. The spine is
 therefore 370 rows, 99.9 um, with 8 um strips kept free of logic. With the
-implemented tiles a row is 4 x 87.102 + 3 x 9.990 = 378.378 um, and with 5 um
-edges the top's outline is 388.422 x 220.320 um, 85,577 um2. That is 1.76:1
-rather than the planned 2:1, because the tiles came out smaller than the
-estimate while the spine is set by the macros. The miss is listed in the
-pending sign-off rows.
+implemented tiles a row is 4 x 87.102 + 3 x 9.990 = 378.378 um, and with edges
+of 5.022 um (5 um snapped to the site) the top's outline is 388.422 x
+220.320 um, 85,577 um2. That is 1.76:1 rather than the planned 2:1, because the
+tiles came out smaller than the estimate while the spine is set by the upright
+A macros. A 2:1 outline needs a spine of about 74 um, so the macros would have
+to lie on their side. Turned by 90 degrees, a macro's M4 pins face north or
+south, and the router reaches none of them: a via on a pin overlaps the
+macro's M4 obstruction, and a pin off the M4 tracks has no access point. The
+miss is listed in the pending sign-off rows, and the attempts are recorded
+with the layout runs.
 
 The spine is arranged by data flow. From west to east it holds the link
 registers and queues within 40 um of the west edge, the command sequencer, the
@@ -447,8 +453,9 @@ top routes signals on M1 to M7.
 =============
 
 Tiles use M1 and M2 rails with M5 and M6 straps and present their supplies as M6
-pins. The top adds M7 straps, which also reach the tiles' M6 pins, and an M8 and
-M9 mesh that carries the power. Over the staging macros, M5 straps 1.08 um apart
+pins. The top adds M7 straps (0.544 um wide, 10.8 um apart), which also reach
+the tiles' M6 pins, and an M8 and M9 mesh (1.6 um straps, 7.2 um apart) that
+carries the power. Over the staging macros, M5 straps 1.08 um apart
 cross the macros' M4 supply stripes. The static drop limit of 3% is shared as 1.0%
 inside the tile and 2.0% at the top, since the two add. IR analysis uses 6 mW
 for each 256x128 macro and 3.5 mW for each 256x64 macro.

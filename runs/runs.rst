@@ -173,3 +173,39 @@ Area is the die area. The record of each run gives its cause and details.
      - 260
      - 0
      - 85,577
+   * - top
+     - Outline attempt 1, macros turned, top_outline.rst
+     - 10_detail_route
+     - 19.9
+     - 0
+     - 12.5
+     - 313
+     - 2,064
+     - 75,404
+   * - top
+     - Outline attempt 2, spine 92 um, top_outline.rst
+     - 10_detail_route
+     - -29.2
+     - -96.2
+     - 10.2
+     - 10,353
+     - 16
+     - 82,535
+   * - top
+     - Outline attempt 3, macros turned and lowered, top_outline.rst
+     - 9_global_route
+     - 23.3
+     - 0
+     - 12.7
+     - 292
+     - not routed
+     - 75,404
+   * - both
+     - Clean-checkout make signoff at ff41c3a, clean_signoff.rst
+     - GDS and sign-off
+     - 15.7
+     - 0
+     - 8.4
+     - 260
+     - 0
+     - 85,577
