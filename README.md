@@ -19,9 +19,10 @@ node that loads the scaler's channel table.
 
 The table gives each target of the requirements against the measured result,
 with the run that measured it. The figures come from the layouts built at commit
-`122943a`: the tile's whole sign-off run and the top's whole sign-off run with
-DRC (runs/tile_route.rst and runs/top_signoff.rst), and the project's own
-checks on the same layouts.
+`ff41c3a` by `make signoff` from a fresh clone (runs/clean_signoff.rst): the
+tile's and the top's whole sign-off runs, DRC included, and the project's own
+checks on the same layouts. They equal those of the earlier whole runs of the
+same layout (runs/tile_route.rst and runs/top_signoff.rst).
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
@@ -34,29 +35,39 @@ checks on the same layouts.
 | SLVT share of cells | <= 25% | 8.5% | 13.4% | `scripts/vt_share.py` |
 | Starting utilization of the tile | 54% | 54.2% | | floorplan report |
 | Top outline | about 2:1 | | 388.4 x 220.3 um, 1.76:1 (missed) | `scripts/check_top_floorplan.tcl` |
+| Die area (locked at RTL freeze) | 5,060 um2 tile, 85,600 um2 top | 5,056 um2 | 85,577 um2 | sign-off, `goals` |
 | Channels between tiles | <= 12 um | | 9.99 um | `make check-top-channels` |
 | Clock skew, registers from the mean arrival | <= 47 ps | 9.5 ps SS, 6.7 ps FF | 23.6 ps SS, 21.5 ps FF | `make check-tile-clock`, `make check-top-clock` |
 | Static IR drop | 1.0% tile, 2.0% top | 0.25% | 1.18% VDD, 1.03% VSS | sign-off, `ir` |
 | Routing layers | M1-M6 tile, M1-M7 top | M2-M6 | M2-M7, supply M8-M9 | sign-off, `routing` |
 | Cells | about 26,000 a tile, 18,000 top logic | 16,457 | 24,892 | synthesis |
+| Placed cells of the unit, final layouts | about 226,000 | 18,647 a tile | 41,570 top, 190,746 in all (205,380 with taps) | runs/clean_signoff.rst |
 | Coverage, lines and branches | >= 90% | | 100%, 100% | sign-off, `coverage` |
 | Mutants caught, all and control | 26/30, 14/20 | | 29/30, 19/20 | sign-off, `mutants` |
 
 ## Status
 
-Both levels are signed off by the sign-off command. The tile's whole run
-gave `SIGNOFF PASS mxu_tile: 27 passed`, and the top's whole run, DRC
-included, gave `SIGNOFF PASS mxu_top: 29 passed` and recorded its figures
-in `runs/signoff.csv`. The project's own checks pass at both levels: scan
+Both levels are signed off by the sign-off command. `make signoff` from a
+fresh clone of `ff41c3a` rebuilt both levels and gave
+`SIGNOFF PASS mxu_tile: 27 passed` and, DRC included,
+`SIGNOFF PASS mxu_top: 29 passed`, with every own check passing, in 120
+minutes (runs/clean_signoff.rst). The top's figures are recorded in
+`runs/signoff.csv`. The project's own checks pass at both levels: scan
 shift through every chain, the four-state reset check, flat timing in both
 modes at SS and FF, SLVT share, utilization, channel widths, clock skew and
 insertion delay.
 
 What stays open is listed in `signoff/pending` and in the run records:
 
-- The top's outline is 1.76:1 rather than about 2:1, because the tiles came
-  out smaller than the plan's estimate while the spine is set by the staging
-  macros (own check, pending row `top_aspect`).
+- The top's outline is 1.76:1 rather than about 2:1 (own check, pending row
+  `top_aspect`). A 2:1 outline needs the 84 um A macros on their side, and
+  the router reaches none of a turned macro's pins; three attempts are
+  recorded in runs/top_outline.rst.
+- The flow repairs hold on the link inputs on estimated clock wires, which
+  put the link registers' clock at FF up to 25 ps later against the mean
+  than extraction does, so a scripted ECO on the routed database removes the
+  surplus hold cells (23). Repairing that hold on extracted timing instead
+  was not tried.
 - The top's DRC ran on the 180 of 897 windows that the sign-off command
   draws. The staging macros have no layout in the kit and are black boxes,
   so their power, timing and IR figures are estimates.
