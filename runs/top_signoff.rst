@@ -353,3 +353,40 @@ parasitics, and takes the port budgets from the mean arrival over the
 registers of both levels. On the layout of section 5 it failed at -6.6 ps
 where sign-off, which sees the tiles through their timing views, had
 -0.4 ps.
+
+9. Why the flow over-repairs hold on the link inputs
+====================================================
+
+The link's input registers were timed at FF alone, once on the globally
+routed database with the flow's estimate (the platform's signal RC and the
+clock wires at M5's RC) and once on the detail-routed database with
+extracted parasitics. The late clock arrivals, averaged over the registers,
+were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Parasitics
+     - 289 link input registers (ps)
+     - All 8,267 clk registers (ps)
+     - Link after the mean (ps)
+   * - Estimate, 9_global_route
+     - 265.8
+     - 250.7
+     - 15.1
+   * - Extraction, 10_detail_route
+     - 230.3
+     - 223.3
+     - 7.0
+
+The estimate makes every clock wire slower than the routed one (27 ps on
+the mean at FF), and the link registers' branch, which runs from the tree's
+root to the west edge with few cells, loses 35 ps. Because the port budgets
+count from the mean arrival, the link registers stand 8 ps later on average
+(up to 25 ps for single registers) in the estimate, and hold repair on the
+link inputs adds cells that the routed layout does not need. The ECO stage
+times the routed database on extraction and removes the surplus. A fix at
+the cause would give the clock estimate the routed layers' RC, or repair the
+link inputs' hold only on extracted timing. Either changes the layout, so it
+was not tried on the signed-off design, and the ECO stage stays.

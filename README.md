@@ -64,10 +64,12 @@ What stays open is listed in `signoff/pending` and in the run records:
   the router reaches none of a turned macro's pins; three attempts are
   recorded in runs/top_outline.rst.
 - The flow repairs hold on the link inputs on estimated clock wires, which
-  put the link registers' clock at FF up to 25 ps later against the mean
-  than extraction does, so a scripted ECO on the routed database removes the
-  surplus hold cells (23). Repairing that hold on extracted timing instead
-  was not tried.
+  are slower than the routed ones and most so on the link registers' long
+  branch, so the estimate puts those registers 8 ps later against the mean
+  at FF than extraction does (up to 25 ps for one register). A scripted ECO
+  on the routed database removes the surplus hold cells (23). A fix at the
+  cause changes the layout and was not tried (runs/top_signoff.rst,
+  section 9).
 - The top's DRC ran on the 180 of 897 windows that the sign-off command
   draws. The staging macros have no layout in the kit and are black boxes,
   so their power, timing and IR figures are estimates.
