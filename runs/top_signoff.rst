@@ -337,6 +337,14 @@ was seen to fail.
        through both netlists
      - A copy with one SI left open (chain 5 broken), and one with a scan
        enable buffer's input tied low (chains 5 and 12)
+   * - Scan chain clocks, both levels
+     - Pass: top chains 0 to 14 hold only ``clk`` flops and chain 15 its 562
+       ``ring_clk`` flops; the tile's 4 chains hold only ``clk`` flops. Each
+       flop's clock pin is traced through buffers, inverters, clock gates
+       and the tile boundary to a port
+     - A top netlist copy with one flop of chain 4 moved to a ``ring_clk``
+       leaf (mixed chain), one with a flop clocked from a logic gate
+       (untraced clock), and a tile copy with a flop clocked from ``rst_n``
    * - Reset, four-state
      - Pass: ``link_in_credit``, ``link_out_valid`` and ``ring_out_valid``
        known in every cycle after reset, 8 credit pulses
