@@ -365,3 +365,4 @@ signoff:
 	echo "signoff: every step passed"
 
 include ci.mk
+include flow/handoff.mk

@@ -1,0 +1,134 @@
+# ============================================================================
+# handoff.mk
+# Hand-off views of both levels and their read-back check
+# ============================================================================
+
+HANDOFF_DIR      = build/handoff
+HANDOFF_TILE_DIR = $(HANDOFF_DIR)/mxu_tile
+HANDOFF_TOP_DIR  = $(HANDOFF_DIR)/mxu_top
+HANDOFF_CORNERS  = SS TT FF
+HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST.txt
+
+STA            ?= sta
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_SIGNOFF = build/signoff_top_full
+CHECK_TIMEOUT  ?= 1200
+CHECK_THREADS  ?= 4
+
+# The tile's final stage writes its parasitics with the database.
+$(TILE_DIR)/12_final.spef: $(TILE_DIR)/12_final.odb ;
+
+# ============================================================================
+# Files
+# ============================================================================
+
+# Each file is a copy of a final database or view, and keeps the make step
+# that built it for the manifest.
+HANDOFF_FILES =
+
+# $(call handoff_copy,DESTINATION,SOURCE,STEP)
+define handoff_copy
+HANDOFF_FILES += $(1)
+handoff_step.$(1) := $(3)
+$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+
+$(eval $(call handoff_copy,$(HANDOFF_TILE_DIR)/mxu_tile.gds,$(TILE_GDS),gds-tile))
+$(eval $(call handoff_copy,$(HANDOFF_TILE_DIR)/mxu_tile.lef,$(TILE_LEF),views-tile SS))
+$(eval $(call handoff_copy,$(HANDOFF_TILE_DIR)/mxu_tile.v,$(TILE_DIR)/12_final.v,stage 12_final))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TILE_DIR)/mxu_tile_$(corner).lib,$(TILE_VIEWS)/mxu_tile_$(corner).lib,views-tile $(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TILE_DIR)/mxu_tile_$(corner).spef,$(TILE_DIR)/12_final.spef,stage 12_final)))
+$(foreach mode,func shift,$(eval $(call handoff_copy,$(HANDOFF_TILE_DIR)/mxu_tile_$(mode).sdc,constraints/mxu_tile_$(mode).sdc,constraints)))
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top.gds,$(TOP_GDS),gds-top))
+$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top.lef,$(TOP_VIEW_LEF),views-top SS))
+$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top.v,$(TOP_FINAL_V),stage 12_final))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top_$(corner).lib,$(TOP_VIEWS)/mxu_top_$(corner).lib,views-top $(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top_$(corner).spef,$(TOP_FINAL_SPEF),stage 12_final)))
+$(foreach mode,func shift,$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top_$(mode).sdc,constraints/mxu_top_$(mode).sdc,constraints)))
+
+# ============================================================================
+# Manifest
+# ============================================================================
+
+# The extraction rules of the kit hold a single process corner, so every
+# corner's parasitics are the one extraction of the final stage, copied
+# under each corner's name. The manifest says so.
+$(HANDOFF_MANIFEST): $(HANDOFF_FILES) FORCE
+	@{ printf '%s\n' 'Orchid-MXU hand-off' '' \
+	    "commit  $$(git describe --always --dirty)" '' \
+	    'The parasitics of SS, TT and FF are one extraction, because the kit'"'"'s' \
+	    'extraction rules hold a single process corner. The files of a level are' \
+	    'therefore equal.' ''; \
+	  printf '%-28s %-18s %s\n' file step sha256; \
+	  $(foreach file,$(HANDOFF_FILES),printf '%-28s %-18s %s\n' '$(patsubst $(HANDOFF_DIR)/%,%,$(file))' \
+	    '$(handoff_step.$(file))' "$$(sha256sum $(file) | cut -d ' ' -f 1)";) \
+	} > $@.new && mv $@.new $@
+	@cat $@
+
+.PHONY: handoff
+handoff: views-tile views-top $(HANDOFF_MANIFEST)
+
+# ============================================================================
+# Read-back check
+# ============================================================================
+
+HANDOFF_CHECK = $(HANDOFF_DIR)/check
+
+handoff_std_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(if $(filter FF,$(1)),$(TOP_FAST_LIBS),$(TILE_TYPICAL_LIBS)))
+handoff_top_libs = $(call handoff_std_libs,$(1)) $(SRAM_LIBS) $(HANDOFF_TILE_DIR)/mxu_tile_$(1).lib
+
+# A step passes when its session exits cleanly and its fresh report ends in
+# CHECK PASS.
+# $(call handoff_step_result,REPORT)
+handoff_step_result = { cat $(1) && tail -n 1 $(1) | grep -qx 'CHECK PASS'; } || status=1;
+
+# $(call handoff_timing,CORNER)
+define handoff_timing
+	rm -f $(HANDOFF_CHECK)/timing_$(1).txt; \
+	CHECK_CORNER=$(1) CHECK_LIBS="$(call handoff_std_libs,$(1))" \
+	  CHECK_VIEW=$(HANDOFF_TOP_DIR)/mxu_top_$(1).lib CHECK_TILE_VIEW=$(HANDOFF_TILE_DIR)/mxu_tile_$(1).lib \
+	  CHECK_NETLIST=$(HANDOFF_TOP_DIR)/mxu_top.v CHECK_FACTS=$(HANDOFF_SIGNOFF)/timing/func/$(1)/sta.tsv \
+	  CHECK_WORK=$(HANDOFF_CHECK) CHECK_REPORT=$(HANDOFF_CHECK)/timing_$(1).txt \
+	  timeout $(CHECK_TIMEOUT) $(STA) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_handoff_timing.tcl \
+	  > $(HANDOFF_CHECK)/timing_$(1).log 2>&1 || status=1; \
+	$(call handoff_step_result,$(HANDOFF_CHECK)/timing_$(1).txt)
+endef
+
+# $(call handoff_parasitics,LEVEL,CORNER,LIBS)
+define handoff_parasitics
+	rm -f $(HANDOFF_CHECK)/parasitics_$(1)_$(2).txt; \
+	CHECK_LEVEL=$(1) CHECK_LIBS="$(3)" CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+	  CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef CHECK_REPORT=$(HANDOFF_CHECK)/parasitics_$(1)_$(2).txt \
+	  timeout $(CHECK_TIMEOUT) $(STA) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_handoff_spef.tcl \
+	  > $(HANDOFF_CHECK)/parasitics_$(1)_$(2).log 2>&1 || status=1; \
+	$(call handoff_step_result,$(HANDOFF_CHECK)/parasitics_$(1)_$(2).txt)
+endef
+
+# Every step runs, and the target fails if any step failed.
+.PHONY: check-handoff
+check-handoff: handoff | $(SLOW_LIBS) $(TOP_FAST_LIBS) $(TILE_TYPICAL_LIBS)
+	@mkdir -p $(HANDOFF_CHECK)
+	@status=0; \
+	rm -f $(HANDOFF_CHECK)/layout.txt; \
+	$(HANDOFF_PYTHON) scripts/check_handoff.py \
+	  --lef $(HANDOFF_TOP_DIR)/mxu_top.lef --netlist $(HANDOFF_TOP_DIR)/mxu_top.v \
+	  --gds $(HANDOFF_TOP_DIR)/mxu_top.gds --tile-lef $(HANDOFF_TILE_DIR)/mxu_tile.lef \
+	  --tile-netlist $(HANDOFF_TILE_DIR)/mxu_tile.v --tile-gds $(HANDOFF_TILE_DIR)/mxu_tile.gds \
+	  > $(HANDOFF_CHECK)/layout.txt 2>&1 || status=1; \
+	$(call handoff_step_result,$(HANDOFF_CHECK)/layout.txt) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,$(corner))) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_parasitics,mxu_tile,$(corner),$(call handoff_std_libs,$(corner)))) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_parasitics,mxu_top,$(corner),$(call handoff_top_libs,$(corner)))) \
+	if [ $$status -ne 0 ]; then echo "check-handoff: FAIL"; exit 1; fi; \
+	echo "check-handoff: PASS"
