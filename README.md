@@ -77,9 +77,8 @@ What stays open is listed in `signoff/pending` and in the run records:
   every reachable state. The other moves one `link_in_credit` pulse by a
   cycle without changing any result, and no test yet holds a credit to its
   cycle (runs/top_signoff.rst, section 7).
-- The top's hand-off views (`make views-top`: LEF abstract with the M9
-  straps as supply pins, and SS, TT and FF Liberty) are written but not yet
-  read back by any check.
+- The constraints in the hand-off use the sign-off command's SDC helper
+  (`at_mean_arrival`), so they load only where that command is installed.
 
 The RTL is frozen at commit `b6bed6d`. Later RTL changes need a reason from
 a report, a review finding or a failing test.
@@ -97,6 +96,12 @@ What is closed:
   fill, and both signed off.
 - The tile's hand-off views (LEF abstract and SS, TT and FF Liberty), which
   the top is built from.
+- `make handoff` builds every hand-off view of both levels into
+  `build/handoff` with a manifest, and `make check-handoff` reads the top's
+  views back (pins against ports, edges and layers, each Liberty's link arcs
+  against the sign-off figures, SPEF annotation, GDS cells against the LEF
+  outlines) and passes. A release run of `make signoff` and `make handoff`
+  from one fresh clone has not been made yet.
 
 ## Building and checking
 
