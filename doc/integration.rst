@@ -18,7 +18,34 @@ give them. The views hold the port arcs of both clocks, with ``scan_en`` free
 so that the scan arcs are present for the shift mode. The abstract gives the
 M9 straps as the pins of ``VDD`` and ``VSS``.
 
-1. Clocks
+1. Outline and pins
+===================
+
+The block is 388.422 x 220.320 um (85,577 um2), with its origin at the lower
+left corner. Its pins sit on two edges, and the LEF abstract is the source of
+every coordinate. The placement by edge is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Pins
+     - Edge and layer
+     - Span
+   * - ``clk``, ``rst_n``, ``link_*`` (428 pins)
+     - West, M4
+     - The spine's span, 70.2 to 150.1 um from the south edge
+   * - ``ring_*``, ``scan_*`` (101 pins)
+     - South, M5
+     - The mouths of the three channels between the lower tiles
+   * - ``VDD``, ``VSS``
+     - M9 straps
+     - 1.6 um wide, 7.2 um apart, across the whole die
+
+The block routes signals on M2 to M7 and its power on M8 and M9, so the
+cluster may route over it only above M9.
+
+2. Clocks
 =========
 
 ``clk`` is the compute clock at 941 ps and enters on the west edge. The link
@@ -32,7 +59,7 @@ sign-off run the mean arrival of clk at its 439 link port registers was
 register ring's clock at 4.0 ns and enters on the south edge. The two clocks
 are asynchronous, and the block crosses between them internally.
 
-2. Resets
+3. Resets
 =========
 
 Both resets are asynchronous inputs, active low. ``rst_n`` must be low for at
@@ -41,8 +68,37 @@ of the link, which must leave reset within 4 cycles of the block. ``ring_rst_n``
 must be low for at least 4 ``ring_clk`` cycles with ``ring_clk`` running, and
 the ring master sends nothing for 4 ring cycles after it rises.
 
-3. Link and ring
+4. Link and ring
 ================
+
+The port budgets assume the drive and load below, which the cluster's
+constraints must match or improve on. Every budget counts from the mean
+clock arrival at the block's port registers (section 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 25 30
+
+   * - Ports
+     - Mode
+     - Budget outside the block
+     - Drive and load
+   * - ``link_*`` inputs and outputs
+     - func, shift
+     - 612 ps input and output delay
+     - BUFx4 drive, 5 fF load
+   * - ``ring_in_*``, ``ring_out_*``
+     - func, shift
+     - 1.8 ns input and output delay at 4.0 ns
+     - BUFx4 drive, 5 fF load
+   * - ``scan_in*``, ``scan_out*``
+     - shift
+     - 40% of the 10 ns shift period
+     - BUFx4 drive, 5 fF load
+   * - ``clk``, ``ring_clk``, resets, ``scan_en``
+     - func
+     - Not timed as data
+     - BUFx4 drive, 5 fF load
 
 The cores' end of the link waits 8 cycles after its own reset before its first
 ``link_out_credit`` pulse and holds at most 16 unused result credits. It sends a
@@ -50,7 +106,7 @@ beat only with a credit. The ring master sends the block no write or commit
 between a commit and its return, and commits again after any ``rst_n`` that
 the ring did not see.
 
-4. Power
+5. Power
 ========
 
 The block's supplies are ``VDD`` and ``VSS`` on its M9 mesh. The static drop
@@ -59,13 +115,38 @@ inside the block is held to 2.0% of the supply, and that inside each tile to
 own drop to the block's pins within the share that remains of the 3% limit.
 The block's drop is analysed with each M9 strap fed at four points 50 um
 apart along it (25, 75, 125 and 175 um from the south edge), so the
-cluster must feed every strap at least that densely.
+cluster must feed every strap at least that densely. The budgets of the two
+levels take the whole 3% (2.0% in the top and 1.0% in each tile), and the
+measured drops are 1.18% in the top and 0.25% in a tile, so the cluster's
+grid may drop at most 1.57% to the block's straps while both levels stay at
+their measured figures.
 
-5. Test
+On the sustained workload of the testbench (outer products into one
+accumulator tile while row slices of another are read out), the block draws
+92.3 mW at TT, of which 76.1 mW are the four staging macros. The macros have
+a typical timing view only and no layout, so their power (6 mW per 256x128
+macro and 3.5 mW per 256x64 macro in the IR analysis), their timing and the
+drop around them are estimates.
+
+6. Test
 =======
 
 The block has sixteen scan chains from ``scan_in[k]`` to ``scan_out[k]``, which
 shift in ``shift`` mode at 10 ns with ``scan_en`` high. Chain 15 is clocked by
 ``ring_clk`` and the others by ``clk``. The chains invert, because the scan
-flip-flops have an inverted output, and the chain lengths are given in the
-release figures.
+flip-flops have an inverted output. Chains 0 to 13 hold 2,676 to 2,678
+flip-flops each, chain 14 holds 4,173 and chain 15 holds 562, 42,213 in all.
+The shift frequency is 100 MHz.
+
+7. Delivered files
+==================
+
+``make handoff`` writes every file below into ``build/handoff``, with a
+manifest that gives each file's make step, checksum and commit: for the top,
+the merged GDS (tiles included, the staging macros as empty cells), the LEF
+abstract, Liberty at SS, TT and FF, the final netlist, SPEF under each
+corner's name and the SDC of each mode; for the tile, the same set. The kit's
+extraction rules have one process corner, so the three SPEF files of a level
+are equal. The SDC files use the sign-off command's helper for the mean clock
+arrival, so they load only where that command is installed.
+``make check-handoff`` reads the top's views back.
