@@ -128,6 +128,16 @@ afterwards it pulses ``link_in_credit`` once for each beat that leaves the
 queue. A beat that arrives while the cores hold no credit, as counted by the
 unit, is discarded without effect.
 
+A beat leaves the queue at the edge that ends the cycle in which its engine
+takes it from the queue head, or in which it is discarded. The credit of a beat
+that leaves at edge ``d`` is sampled by the cores at edge ``d+2``, as a pulse of
+one cycle. A beat sampled at edge ``k`` that finds the queue empty and its
+engine free leaves at edge ``k+1``, so its credit is sampled at edge ``k+3``.
+Credits are returned in the order in which they are owed, at most one per
+cycle. A credit that falls due in a cycle already taken by an earlier one, which
+happens only while the reset grant is given, is sampled at the first later edge
+that is free.
+
 Results flow the other way in the same manner. The unit starts with no result
 credits. Each pulse of ``link_out_credit`` gives it one, and each cycle with
 ``link_out_valid`` high uses one. ``link_out_valid`` never rises while the unit
@@ -489,8 +499,12 @@ its own domain. Its minimum length and its effect are given below.
 
 ``rst_n`` also resets the cores' ends of the link, so neither end sends while
 the other is in reset. The two ends leave reset within 4 cycles of each other.
-The unit's first ``link_in_credit`` pulse comes 8 to 12 cycles after ``rst_n``
-rises, and its 8 pulses are consecutive. The cores must send their first
+When ``rst_n`` is first sampled high at edge ``r``, the 8 grant pulses of
+``link_in_credit`` are sampled at edges ``r+8`` to ``r+15``. Because the pin is
+asynchronous, a rise within the setup or hold window of an edge may be taken at
+that edge or at the next. When ``rst_n`` is first sampled low at edge ``f``,
+pulses sampled up to edge ``f+2`` follow section 3.1, and no pulse is sampled
+after that until the grant. The cores must send their first
 ``link_out_credit`` pulse no sooner than 8 cycles after their own reset ends,
 when the unit counts it in every order of release. Beats that arrive before
 the first credit, or without a credit, are discarded.
