@@ -73,10 +73,13 @@ What stays open is listed in `signoff/pending` and in the run records:
 - The top's DRC ran on the 180 of 897 windows that the sign-off command
   draws. The staging macros have no layout in the kit and are black boxes,
   so their power, timing and IR figures are estimates.
-- Two mutants of the load lane's accept term survive. One is equivalent in
-  every reachable state. The other moves one `link_in_credit` pulse by a
-  cycle without changing any result, and no test yet holds a credit to its
-  cycle (runs/top_signoff.rst, section 7).
+- Two mutants of the load lane's accept term survived the run of
+  `ff41c3a`. One is equivalent in every reachable state. The other moves one
+  `link_in_credit` pulse by a cycle without changing any result. The
+  interface now fixes the cycle of every credit pulse and the bench checks
+  each one against the reference model (commit `2ace4d2`, bench check
+  passed), but the sign-off's mutant and coverage checks have not been rerun
+  on that bench, so the mutant's catch is not yet measured.
 - The constraints in the hand-off use the sign-off command's SDC helper
   (`at_mean_arrival`), so they load only where that command is installed.
 
