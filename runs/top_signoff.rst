@@ -398,3 +398,19 @@ times the routed database on extraction and removes the surplus. A fix at
 the cause would give the clock estimate the routed layers' RC, or repair the
 link inputs' hold only on extracted timing. Either changes the layout, so it
 was not tried on the signed-off design, and the ECO stage stays.
+
+10. Credit pulse check
+======================
+
+The interface now fixes the cycle of each ``link_in_credit`` pulse, and the
+bench compares the pin with a cycle model of the input queue at every edge.
+Through the sign-off command the bench passed (15 of 15 items, 327 s,
+``h_credit_signoff``) with no credit mismatch in any run. On a copy of the
+RTL with the surviving mutant of section 7 applied by hand (the read pointer
+compared with 0), 6 of the 11 runs failed on the credit check, for example::
+
+   link_in_credit low in cycle 287 where the cycle model returns a credit
+   link_in_credit 1 in cycle 290 where the cycle model returns none
+
+The sign-off's mutant and coverage checks were not rerun on the new bench.
+
