@@ -412,5 +412,6 @@ compared with 0), 6 of the 11 runs failed on the credit check, for example::
    link_in_credit low in cycle 287 where the cycle model returns a credit
    link_in_credit 1 in cycle 290 where the cycle model returns none
 
-The sign-off's mutant and coverage checks were not rerun on the new bench.
+The sign-off's coverage check on the new bench passed (4 of 4 items, 349 s,
+``signoff_top_coverage2``). Its mutant check was not rerun.
 

@@ -79,9 +79,9 @@ What stays open is listed in `signoff/pending` and in the run records:
   interface now fixes the cycle of every credit pulse and the bench checks
   each one against the reference model (commit `2ace4d2`, bench check
   passed). With that mutation applied to a copy of the RTL, 6 of the 11
-  runs fail on the credit check. The sign-off's mutant and coverage checks
-  have not been rerun on the new bench, so the mutant count of the sign-off
-  is still 29 of 30.
+  runs fail on the credit check. The sign-off's coverage check on the new
+  bench passed (`signoff_top_coverage2`), but its mutant check has not been
+  rerun, so the mutant count of the sign-off is still 29 of 30.
 - The interface leaves open when a busy engine takes the next beat, so the
   bench's cycle model of the queue follows the design's own engine slots,
   load lanes and holding registers. A later change to engine scheduling will
