@@ -413,5 +413,15 @@ compared with 0), 6 of the 11 runs failed on the credit check, for example::
    link_in_credit 1 in cycle 290 where the cycle model returns none
 
 The sign-off's coverage check on the new bench passed (4 of 4 items, 349 s,
-``signoff_top_coverage2``). Its mutant check was not rerun.
+``signoff_top_coverage2``). Its mutant check on the new bench
+(``signoff run --only mutants -j 8``, ``signoff_top_mutants2``, 657 s)
+passed both items: 30 of 30 mutants caught (one more proved equivalent, two
+set aside by the command's rule) and 19 of 20 control mutants (one more
+proved equivalent). The mutant that compares the read pointer with 0
+(number 29 of that draw) is now caught by the ``hazards`` run. One mutant
+that the run judged hung (``sent && !queue_empty`` held at 0 in the link
+transmitter's count) counts as caught. The one survivor is the control
+mutant of section 7 that holds ``read_pointer == write_pointer`` at 1,
+equivalent in every reachable state by the argument given there; it stays
+listed.
 

@@ -43,7 +43,7 @@ same layout (runs/tile_route.rst and runs/top_signoff.rst).
 | Cells | about 26,000 a tile, 18,000 top logic | 16,457 | 24,892 | synthesis |
 | Placed cells of the unit, final layouts | about 226,000 | 18,647 a tile | 41,570 top, 190,746 in all (205,380 with taps) | runs/clean_signoff.rst |
 | Coverage, lines and branches | >= 90% | | 100%, 100% | sign-off, `coverage` |
-| Mutants caught, all and control | 26/30, 14/20 | | 29/30, 19/20 | sign-off, `mutants` |
+| Mutants caught, all and control | 26/30, 14/20 | | 30/30, 19/20 | sign-off, `mutants` (`signoff_top_mutants2`) |
 
 ## Status
 
@@ -73,15 +73,15 @@ What stays open is listed in `signoff/pending` and in the run records:
 - The top's DRC ran on the 180 of 897 windows that the sign-off command
   draws. The staging macros have no layout in the kit and are black boxes,
   so their power, timing and IR figures are estimates.
-- Two mutants of the load lane's accept term survived the run of
-  `ff41c3a`. One is equivalent in every reachable state. The other moves one
-  `link_in_credit` pulse by a cycle without changing any result. The
-  interface now fixes the cycle of every credit pulse and the bench checks
-  each one against the reference model (commit `2ace4d2`, bench check
-  passed). With that mutation applied to a copy of the RTL, 6 of the 11
-  runs fail on the credit check. The sign-off's coverage check on the new
-  bench passed (`signoff_top_coverage2`), but its mutant check has not been
-  rerun, so the mutant count of the sign-off is still 29 of 30.
+- One control mutant of the load lane's accept term survives: it holds
+  `read_pointer == write_pointer` at 1, which differs only in states that a
+  two-entry ring never reaches (argument in runs/top_signoff.rst, section
+  7), and the command's proof did not settle it. The mutant that moved one
+  `link_in_credit` pulse by a cycle is caught since the interface fixes the
+  cycle of every credit pulse and the bench checks each one against the
+  reference model: the mutant check on the new bench caught 30 of 30 and 19
+  of 20 control mutants (`signoff_top_mutants2`, runs/top_signoff.rst,
+  section 10).
 - The interface leaves open when a busy engine takes the next beat, so the
   bench's cycle model of the queue follows the design's own engine slots,
   load lanes and holding registers. A later change to engine scheduling will
@@ -98,7 +98,7 @@ What is closed:
   table (`doc/design_review.rst`) and the integration notes
   (`doc/integration.rst`).
 - The RTL of both levels, the reference model and the testbench. All eleven
-  runs pass, with coverage at 100% of lines and branches and 29 of 30 mutants
+  runs pass, with coverage at 100% of lines and branches and 30 of 30 mutants
   caught.
 - Both levels laid out to GDS with their own scripts, from synthesis through
   floorplan, scan, placement, clock tree, routing, a hold ECO at the top and
