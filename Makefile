@@ -63,6 +63,22 @@ $(LIB_DIR)/%.lib: | $(LIB_DIR)
 $(LIB_DIR):
 	mkdir -p $@
 
+# Copies for the project's own timing checks. The kit's clock gates pass the
+# clock only when their enable or test enable is not held, so with scan_en
+# held high in shift mode OpenSTA gives their registers no clock at all. The
+# copies drop that condition from the gates' clock arcs, so that every
+# register is clocked in both modes; all other cells are unchanged.
+TIMING_LIB_DIR = build/timing/lib
+timing_libs = $(patsubst $(LIB_DIR)/%,$(TIMING_LIB_DIR)/%,$(1))
+
+$(TIMING_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	@sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $< > $@.new
+	@removed=$$(( $$(wc -l < $<) - $$(wc -l < $@.new) )); \
+	 case $* in *SEQ*) [ $$removed -gt 0 ] || { echo "$@: no clock gate condition found"; rm $@.new; exit 1; };; \
+	   *) [ $$removed -eq 0 ] || { echo "$@: $$removed lines removed outside the sequential cells"; rm $@.new; exit 1; };; esac; \
+	 mv $@.new $@; echo "$@: $$removed clock gate conditions removed"
+
 .PHONY: libs
 libs: $(SLOW_LIBS) $(FAST_LIBS)
 

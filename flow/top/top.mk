@@ -253,7 +253,8 @@ TOP_SHIFT_SDC  = constraints/mxu_top_shift.sdc
 TOP_REPORTS    = $(TOP_BUILD)/reports
 
 top_corner_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS) $(SRAM_LIBS) $(TOP_TILE_LIB),$(TOP_FAST_LIBS) $(SRAM_LIBS) $(TOP_TILE_LIB_FF))
-flat_corner_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(TOP_FAST_LIBS)) $(SRAM_LIBS)
+# Flat timing reads the copies whose clock gates pass the clock in shift mode.
+flat_corner_libs = $(call timing_libs,$(if $(filter SS,$(1)),$(SLOW_LIBS),$(TOP_FAST_LIBS))) $(SRAM_LIBS)
 
 .PHONY: check-top check-top-vt check-top-channels check-top-clock check-top-flat
 check-top: check-top-vt check-top-channels check-top-clock check-top-flat check-top-scan check-top-reset
@@ -282,7 +283,7 @@ check-top-clock: $(TOP_FINAL_DB) | $(TOP_FAST_LIBS)
 TILE_FINAL_NETLIST = build/tile/12_final.v
 TILE_FINAL_SPEF    = build/tile/12_final.spef
 
-check-top-flat: $(TOP_FINAL_DB) | $(TOP_FAST_LIBS)
+check-top-flat: $(TOP_FINAL_DB) | $(call timing_libs,$(SLOW_LIBS) $(TOP_FAST_LIBS))
 	status=0; \
 	for run in "func SS $(TOP_SDC)" "func FF $(TOP_SDC)" "shift SS $(TOP_SHIFT_SDC)" "shift FF $(TOP_SHIFT_SDC)"; do \
 	  set -- $$run; \
