@@ -18,6 +18,14 @@ give them. The views hold the port arcs of both clocks, with ``scan_en`` free
 so that the scan arcs are present for the shift mode. The abstract gives the
 M9 straps as the pins of ``VDD`` and ``VSS``.
 
+The block's clock gates are the kit's ``ICG`` cells. Their Liberty clock arcs
+hold only while the enable or the test enable is not held at a constant, so
+with ``scan_en`` set to 1 for the shift mode OpenSTA clocks none of the
+registers behind them. The project's own timing checks therefore read copies
+of the kit's sequential Liberty without that condition (``make`` builds them
+in ``build/timing/lib``), and a cluster that times the block's netlist in
+shift mode needs the same.
+
 1. Outline and pins
 ===================
 
@@ -145,8 +153,23 @@ The shift frequency is 100 MHz.
 manifest that gives each file's make step, checksum and commit: for the top,
 the merged GDS (tiles included, the staging macros as empty cells), the LEF
 abstract, Liberty at SS, TT and FF, the final netlist, SPEF under each
-corner's name and the SDC of each mode; for the tile, the same set. The kit's
-extraction rules have one process corner, so the three SPEF files of a level
-are equal. The SDC files use the sign-off command's helper for the mean clock
-arrival, so they load only where that command is installed.
-``make check-handoff`` reads the top's views back.
+corner's name and the SDC of each mode at each corner; for the tile, the same
+set. The kit's extraction rules have one process corner, so the three SPEF
+files of a level are equal.
+
+The project's mode constraints take the port budgets from the layout's mean
+clock arrival through a helper of the sign-off command, which picks the
+register nearest the mean as the budgets' reference pin. The hand-off
+constraints are those files with that pin written out for each corner and
+every clock propagated (``scripts/resolve_sdc.tcl`` on the final layout), so
+they read in any SDC timing tool without the helper. The reference registers
+differ by corner, because the register nearest the mean differs.
+``make check-handoff`` reads the top's views back: the LEF pins against the
+netlist's ports, edges and layers; each Liberty's link arcs against the
+sign-off figures; each SPEF's annotation of its netlist; the GDS cells against
+the LEF outlines; and each hand-off constraint file of both levels, read with
+its netlist and without the helper, for the worst setup and hold slack and the
+clock arrival at its reference registers against the sign-off run of the same
+mode and corner, within 5 ps. That step reads the sign-off's own extraction,
+so that only the constraints differ; the flow's extraction in the hand-off
+gives setup up to 9 ps lower at SS on the tile.

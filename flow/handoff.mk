@@ -12,6 +12,12 @@ HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST.txt
 STA            ?= sta
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_SIGNOFF = build/signoff_top_full
+HANDOFF_TILE_SIGNOFF = build/signoff_tile_final
+# The constraints are read back with the sign-off's own parasitics, so that
+# only the constraints differ. Hold from an input port still differs by up to
+# 3.5 ps (the timing engines take the reference register's latency for a hold
+# launch slightly differently).
+SDC_TOLERANCE_PS ?= 5
 CHECK_TIMEOUT  ?= 1200
 CHECK_THREADS  ?= 4
 
@@ -35,6 +41,26 @@ $(1): $(2)
 	cp $$< $$@
 endef
 
+# The standard cells are read from the copies whose clock gates pass the
+# clock in shift mode, as the sign-off reads them.
+handoff_std_libs = $(call timing_libs,$(if $(filter SS,$(1)),$(SLOW_LIBS),$(if $(filter FF,$(1)),$(TOP_FAST_LIBS),$(TILE_TYPICAL_LIBS))))
+handoff_top_libs = $(call handoff_std_libs,$(1)) $(SRAM_LIBS) $(HANDOFF_TILE_DIR)/mxu_tile_$(1).lib
+
+# The mode constraints take their port budgets from the layout's mean clock
+# arrival through the sign-off command's SDC helper. The hand-off gets each
+# mode at each corner with the reference registers written out, so that it
+# reads without the helper.
+# $(call handoff_sdc,LEVEL,MODE,CORNER,LIBS,FINAL DATABASE AND PARASITICS)
+define handoff_sdc
+HANDOFF_FILES += $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc
+handoff_step.$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc := resolve_sdc
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc scripts/resolve_sdc.tcl $(5) $(filter $(HANDOFF_DIR)/%,$(4)) | $(filter-out $(HANDOFF_DIR)/%,$(4))
+	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
+	RESOLVE_CORNER=$(3) RESOLVE_LIBS="$(4)" RESOLVE_DB=$(word 1,$(5)) RESOLVE_DESIGN=$(1) \
+	  RESOLVE_SPEF=$(word 2,$(5)) RESOLVE_SDC=$$< RESOLVE_OUT=$$@ \
+	  $(call layout,scripts/resolve_sdc.tcl,$(HANDOFF_DIR)/logs/$(1)_$(2)_$(3).sdc.log)
+endef
+
 # ----------------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------------
@@ -44,7 +70,7 @@ $(eval $(call handoff_copy,$(HANDOFF_TILE_DIR)/mxu_tile.lef,$(TILE_LEF),views-ti
 $(eval $(call handoff_copy,$(HANDOFF_TILE_DIR)/mxu_tile.v,$(TILE_DIR)/12_final.v,stage 12_final))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TILE_DIR)/mxu_tile_$(corner).lib,$(TILE_VIEWS)/mxu_tile_$(corner).lib,views-tile $(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TILE_DIR)/mxu_tile_$(corner).spef,$(TILE_DIR)/12_final.spef,stage 12_final)))
-$(foreach mode,func shift,$(eval $(call handoff_copy,$(HANDOFF_TILE_DIR)/mxu_tile_$(mode).sdc,constraints/mxu_tile_$(mode).sdc,constraints)))
+$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,mxu_tile,$(mode),$(corner),$(call handoff_std_libs,$(corner)),$(TILE_DIR)/12_final.odb $(TILE_DIR)/12_final.spef))))
 
 # ----------------------------------------------------------------------------
 # Top
@@ -55,7 +81,7 @@ $(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top.lef,$(TOP_VIEW_LEF),views-
 $(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top.v,$(TOP_FINAL_V),stage 12_final))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top_$(corner).lib,$(TOP_VIEWS)/mxu_top_$(corner).lib,views-top $(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top_$(corner).spef,$(TOP_FINAL_SPEF),stage 12_final)))
-$(foreach mode,func shift,$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top_$(mode).sdc,constraints/mxu_top_$(mode).sdc,constraints)))
+$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,mxu_top,$(mode),$(corner),$(call handoff_top_libs,$(corner)),$(TOP_BUILD)/12_final.odb $(TOP_FINAL_SPEF)))))
 
 # ============================================================================
 # Manifest
@@ -85,9 +111,6 @@ handoff: views-tile views-top $(HANDOFF_MANIFEST)
 
 HANDOFF_CHECK = $(HANDOFF_DIR)/check
 
-handoff_std_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(if $(filter FF,$(1)),$(TOP_FAST_LIBS),$(TILE_TYPICAL_LIBS)))
-handoff_top_libs = $(call handoff_std_libs,$(1)) $(SRAM_LIBS) $(HANDOFF_TILE_DIR)/mxu_tile_$(1).lib
-
 # A step passes when its session exits cleanly and its fresh report ends in
 # CHECK PASS.
 # $(call handoff_step_result,REPORT)
@@ -115,9 +138,21 @@ define handoff_parasitics
 	$(call handoff_step_result,$(HANDOFF_CHECK)/parasitics_$(1)_$(2).txt)
 endef
 
+# $(call handoff_constraints,LEVEL,MODE,CORNER,LIBS,SIGN-OFF FOLDER)
+define handoff_constraints
+	rm -f $(HANDOFF_CHECK)/constraints_$(1)_$(2)_$(3).txt; \
+	CHECK_LEVEL=$(1) CHECK_LIBS="$(4)" CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+	  CHECK_SPEF=$(5)/parasitics/$(3).spef CHECK_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc \
+	  CHECK_FACTS=$(5)/timing/$(2)/$(3)/sta.tsv CHECK_TOLERANCE_PS=$(SDC_TOLERANCE_PS) \
+	  CHECK_REPORT=$(HANDOFF_CHECK)/constraints_$(1)_$(2)_$(3).txt \
+	  timeout $(CHECK_TIMEOUT) $(STA) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_handoff_sdc.tcl \
+	  > $(HANDOFF_CHECK)/constraints_$(1)_$(2)_$(3).log 2>&1 || status=1; \
+	$(call handoff_step_result,$(HANDOFF_CHECK)/constraints_$(1)_$(2)_$(3).txt)
+endef
+
 # Every step runs, and the target fails if any step failed.
 .PHONY: check-handoff
-check-handoff: handoff | $(SLOW_LIBS) $(TOP_FAST_LIBS) $(TILE_TYPICAL_LIBS)
+check-handoff: handoff | $(call timing_libs,$(SLOW_LIBS) $(TOP_FAST_LIBS) $(TILE_TYPICAL_LIBS))
 	@mkdir -p $(HANDOFF_CHECK)
 	@status=0; \
 	rm -f $(HANDOFF_CHECK)/layout.txt; \
@@ -130,5 +165,7 @@ check-handoff: handoff | $(SLOW_LIBS) $(TOP_FAST_LIBS) $(TILE_TYPICAL_LIBS)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,$(corner))) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_parasitics,mxu_tile,$(corner),$(call handoff_std_libs,$(corner)))) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_parasitics,mxu_top,$(corner),$(call handoff_top_libs,$(corner)))) \
+	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_constraints,mxu_tile,$(mode),$(corner),$(call handoff_std_libs,$(corner)),$(HANDOFF_TILE_SIGNOFF)))) \
+	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_constraints,mxu_top,$(mode),$(corner),$(call handoff_top_libs,$(corner)),$(HANDOFF_SIGNOFF)))) \
 	if [ $$status -ne 0 ]; then echo "check-handoff: FAIL"; exit 1; fi; \
 	echo "check-handoff: PASS"

@@ -86,8 +86,6 @@ What stays open is listed in `signoff/pending` and in the run records:
   bench's cycle model of the queue follows the design's own engine slots,
   load lanes and holding registers. A later change to engine scheduling will
   show as a credit error until the model follows it.
-- The constraints in the hand-off use the sign-off command's SDC helper
-  (`at_mean_arrival`), so they load only where that command is installed.
 
 The RTL is frozen at commit `b6bed6d`. Later RTL changes need a reason from
 a report, a review finding or a failing test.
@@ -109,7 +107,9 @@ What is closed:
   `build/handoff` with a manifest, and `make check-handoff` reads the top's
   views back (pins against ports, edges and layers, each Liberty's link arcs
   against the sign-off figures, SPEF annotation, GDS cells against the LEF
-  outlines) and passes. A release run of `make signoff` and `make handoff`
+  outlines, and each level's constraints of both modes at each corner,
+  read without the sign-off command's SDC helper, against the sign-off's
+  worst slacks and reference arrivals within 5 ps) and passes. A release run of `make signoff` and `make handoff`
   from one fresh clone has not been made yet.
 
 ## Building and checking
