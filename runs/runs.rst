@@ -209,3 +209,12 @@ Area is the die area. The record of each run gives its cause and details.
      - 260
      - 0
      - 85,577
+   * - both
+     - Release run at e3a902c: make signoff, make handoff check-handoff, release.rst
+     - GDS, sign-off and hand-off
+     - 15.7
+     - 0
+     - 8.4
+     - 260
+     - 0
+     - 85,577

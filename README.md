@@ -18,11 +18,13 @@ node that loads the scaler's channel table.
 ## Targets and results
 
 The table gives each target of the requirements against the measured result,
-with the run that measured it. The figures come from the layouts built at commit
-`ff41c3a` by `make signoff` from a fresh clone (runs/clean_signoff.rst): the
-tile's and the top's whole sign-off runs, DRC included, and the project's own
-checks on the same layouts. They equal those of the earlier whole runs of the
-same layout (runs/tile_route.rst and runs/top_signoff.rst).
+with the run that measured it. The figures come from the release run of
+release 1.0, commit `e3a902c`: `make signoff` and `make handoff
+check-handoff` from a fresh clone (runs/release.rst), that is the tile's and
+the top's whole sign-off runs, DRC included, and the project's own checks on
+the same layouts. The layouts are identical to those of the earlier
+clean-checkout run at `ff41c3a` (runs/clean_signoff.rst), and every figure
+but the top's mutant count equals that run's.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
@@ -43,16 +45,17 @@ same layout (runs/tile_route.rst and runs/top_signoff.rst).
 | Cells | about 26,000 a tile, 18,000 top logic | 16,457 | 24,892 | synthesis |
 | Placed cells of the unit, final layouts | about 226,000 | 18,647 a tile | 41,570 top, 190,746 in all (205,380 with taps) | runs/clean_signoff.rst |
 | Coverage, lines and branches | >= 90% | | 100%, 100% | sign-off, `coverage` |
-| Mutants caught, all and control | 26/30, 14/20 | | 30/30, 19/20 | sign-off, `mutants` (`signoff_top_mutants2`) |
+| Mutants caught, all and control | 26/30, 14/20 | 27/30, 19/20 | 30/30, 19/20 | sign-off, `mutants` |
 
 ## Status
 
-Both levels are signed off by the sign-off command. `make signoff` from a
-fresh clone of `ff41c3a` rebuilt both levels and gave
-`SIGNOFF PASS mxu_tile: 27 passed` and, DRC included,
-`SIGNOFF PASS mxu_top: 29 passed`, with every own check passing, in 120
-minutes (runs/clean_signoff.rst). The top's figures are recorded in
-`runs/signoff.csv`. The project's own checks pass at both levels: scan
+Release 1.0 is commit `e3a902c`. From a fresh clone of it, `make signoff`
+rebuilt both levels and gave `SIGNOFF PASS mxu_tile: 27 passed` and, DRC
+included, `SIGNOFF PASS mxu_top: 29 passed`, with every own check passing,
+in 84 minutes at THREADS=10; `make handoff check-handoff` then built the 30
+hand-off files and read them back, `check-handoff: PASS`, in 14 minutes
+(runs/release.rst, verdict lines in runs/release_excerpt.txt). The top's
+figures are recorded in `runs/signoff.csv`. The project's own checks pass at both levels: scan
 shift through every chain, the four-state reset check, flat timing in both
 modes at SS and FF, SLVT share, utilization, channel widths, clock skew and
 insertion delay.
@@ -86,6 +89,10 @@ What stays open is listed in `signoff/pending` and in the run records:
   bench's cycle model of the queue follows the design's own engine slots,
   load lanes and holding registers. A later change to engine scheduling will
   show as a credit error until the model follows it.
+- The hand-off parasitics are the flow's own extraction, one for all three
+  corners since the kit's extraction rules hold one corner. Against the
+  sign-off's extraction they give the tile's setup up to 9 ps lower at SS
+  (doc/integration.rst, section 7).
 
 The RTL is frozen at commit `b6bed6d`. Later RTL changes need a reason from
 a report, a review finding or a failing test.
@@ -109,8 +116,38 @@ What is closed:
   against the sign-off figures, SPEF annotation, GDS cells against the LEF
   outlines, and each level's constraints of both modes at each corner,
   read without the sign-off command's SDC helper, against the sign-off's
-  worst slacks and reference arrivals within 5 ps) and passes. A release run of `make signoff` and `make handoff`
-  from one fresh clone has not been made yet.
+  worst slacks and reference arrivals within 5 ps) and passes.
+- The release run of `make signoff` and `make handoff check-handoff` from
+  one fresh clone of the release commit (runs/release.rst).
+
+## Release 1.0
+
+Release 1.0 is commit `e3a902c`, built and signed off by the release run of
+runs/release.rst. It contains:
+
+- The RTL of `mxu_tile` and `mxu_top`, the reference model and the
+  testbench, the constraints of both levels in both modes, and the layout
+  scripts that build both levels from synthesis to GDS.
+- The hand-off built by `make handoff` into `build/handoff`: for each level
+  the GDS (the top's merged with the tiles), the LEF abstract, Liberty at
+  SS, TT and FF, the final netlist, SPEF under each corner's name and the
+  constraints of each mode at each corner, with a manifest of checksums and
+  the commit; `make check-handoff` reads them back.
+- The specification, the interface, the design review table, the
+  integration notes and the run records.
+
+Open in this release:
+
+- The top's outline is 1.76:1, not about 2:1 (pending row `top_aspect`).
+- One control mutant survives, equivalent in every reachable state by
+  argument but not by the command's proof.
+- The staging macros are black boxes with typical-only views, so the
+  power, timing and IR figures that rest on them are estimates; DRC at
+  the top is judged on the 180 windows that the sign-off command draws.
+- The hold cells that the flow adds on the link inputs on estimated clock
+  wires are removed by a scripted ECO rather than at their cause.
+- The bench's cycle model of the input queue follows the design's own
+  engine scheduling, which the interface leaves open.
 
 ## Building and checking
 
