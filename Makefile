@@ -171,7 +171,8 @@ $(eval $(call tile_stage,7_detail,$(TILE_DIR)/6_repair.odb))
 # with the same content, and the second copy is left out.
 TILE_FAST_LIBS    = $(filter-out %_250407.lib,$(FAST_LIBS))
 TILE_TYPICAL_LIBS = $(filter-out %_250407.lib,$(call kit_libs,TT))
-TILE_CORNERS      = flow/tile/route_settings.tcl flow/tile/open_corners.tcl flow/tile/report_corners.tcl
+TILE_CORNERS      = flow/tile/route_settings.tcl flow/tile/open_corners.tcl flow/tile/report_corners.tcl \
+                    tools/layout_hooks.tcl
 
 $(TILE_DIR)/%: export LAYOUT_FAST_LIBS = $(TILE_FAST_LIBS)
 

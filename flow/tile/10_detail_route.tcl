@@ -19,7 +19,7 @@ detailed_route \
     -droute_end_iter $tile(route_iterations) \
     -output_drc $layout_dir/reports/${stage}_drc.rpt \
     -verbose 1
-check_wiring
+layout_check_wiring
 
 estimate_parasitics -global_routing
 report_stage $layout_dir $stage 0

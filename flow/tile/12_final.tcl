@@ -19,8 +19,8 @@ write_verilog -remove_cells [concat $tile(fill_cells) $tile(tap_cell)] $layout_d
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing
+layout_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+layout_extract
 write_spef $layout_dir/$stage.spef
 
 report_filled $layout_dir $stage $tile(fill_cells)

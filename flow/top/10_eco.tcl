@@ -22,8 +22,8 @@ set_routing_layers -signal $top(signal_layers) -clock $top(clock_layers)
 # cells than they need, and every picosecond of them at FF costs about two
 # of setup at SS. Here they are timed on the extracted routes and the
 # surplus is removed.
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing
+layout_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+layout_extract
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -119,9 +119,9 @@ detailed_route \
     -droute_end_iter $top(route_iterations) \
     -output_drc $layout_dir/reports/${stage}_drc.rpt \
     -verbose 1
-check_wiring
+layout_check_wiring
 
-extract_parasitics -for_timing
+layout_extract
 report_stage $layout_dir $stage 0
 report_corners $layout_dir $stage
 write_db $layout_dir/$stage.odb

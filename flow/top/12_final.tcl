@@ -54,8 +54,8 @@ set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing
+layout_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+layout_extract
 write_spef $layout_dir/$stage.spef
 
 set report [open $layout_dir/reports/$stage.txt w]

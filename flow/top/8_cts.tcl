@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # Repair leaves out the buffers that guard nets over the tiles against
 # their neighbours. No limit asks for them, and at this top they would fill
 # the spine.
-set_signoff_parts -noise_cures 0
+layout_no_noise_repair
 
 # ----------------------------------------------------------------------------
 # Staging macros off the tree

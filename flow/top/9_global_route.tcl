@@ -10,7 +10,7 @@ source flow/common/report_stage.tcl
 source flow/top/report_corners.tcl
 source flow/top/link_region.tcl
 
-set_signoff_parts -noise_cures 0
+layout_no_noise_repair
 link_input_hold_margin $top(link_hold_margin)
 
 # ----------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # Loads a top stage with slow and fast corners
 # ============================================================================
 
+source tools/layout_hooks.tcl
 set layout_dir $::env(LAYOUT_DIR)
 set stage      $::env(LAYOUT_STAGE)
 

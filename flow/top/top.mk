@@ -146,7 +146,7 @@ $(eval $(call top_stage,7_detail,$(TOP_BUILD)/6_repair.odb,flow/top/link_region.
 # ============================================================================
 
 TOP_CORNERS = flow/top/route_settings.tcl flow/top/open_corners.tcl flow/top/report_corners.tcl \
-              flow/top/link_region.tcl
+              flow/top/link_region.tcl tools/layout_hooks.tcl
 
 $(eval $(call top_stage,8_cts,$(TOP_BUILD)/7_detail.odb,$(TOP_CORNERS)))
 $(eval $(call top_stage,9_global_route,$(TOP_BUILD)/8_cts.odb,$(TOP_CORNERS)))
