@@ -417,43 +417,80 @@ Snapped to the 0.054 um site and the 0.270 um row, the tile's outline is
 87.102 x 58.050 um, 5,056.3 um2, so the starting utilization is 54.2%. Signals
 route on M1 to M6.
 
+The 373 signal pins take the north edge from 0.5 um to 52.0 um, counted from
+the west end in the tile's own frame, on M3, in the groups of the tile's
+settings: the operands, the clock and controls, the slice write and the slice
+read. The east 35.1 um of the edge hold no pin. At the top the macro cluster
+stands in front of that end of the two tiles beside it, and no wire can reach
+a pin behind a macro (section 8.2).
+
 8.2 Top
 -------
 
-Four tiles sit above and four below a horizontal spine. Tiles 0 to 3 sit above
-it, west to east, mirrored about the x axis so that their pins face down. Tiles
-4 to 7 sit below, unmirrored. The channels between tiles are 10 um wide, within
-the 12 um limit. The plan's spine of 92 um left 4 um above and below the
-upright 84 um A macros, and every wire to the tile pins in front of the macros
-runs along those strips, which overflowed in global routing. The spine is
-therefore 370 rows, 99.9 um, with 8 um strips kept free of logic. With the
-implemented tiles a row is 4 x 87.102 + 3 x 9.990 = 378.378 um, and with edges
-of 5.022 um (5 um snapped to the site) the top's outline is 388.422 x
-220.320 um, 85,577 um2. That is 1.76:1 rather than the planned 2:1, because the
-tiles came out smaller than the estimate while the spine is set by the upright
-A macros. A 2:1 outline needs a spine of about 74 um, so the macros would have
-to lie on their side. Turned by 90 degrees, a macro's M4 pins face north or
-south, and the router reaches none of them: a via on a pin overlaps the
-macro's M4 obstruction, and a pin off the M4 tracks has no access point. The
-miss is listed in the pending sign-off rows, and the attempts are recorded
-with the layout runs.
+Four tiles sit above and four below a horizontal spine, west to east. The
+tiles above the spine are mirrored about the x axis so that their pins face
+down. A tile's pins take the west 52 um of its edge, so the tiles of the two
+east columns are also turned about the y axis: tiles 0 and 1 stand MX and
+tiles 2 and 3 R180 above the spine, tiles 4 and 5 R0 and tiles 6 and 7 MY
+below it. Every tile's pin-free end then faces the middle of the die. The
+channels between tiles are 221 sites, 11.934 um, within the 12 um limit, and
+the edges are 5.022 um (5 um snapped to the site) at the sides and 2.16 um
+(8 rows) at the top and bottom.
+
+The staging macros stand upright in one cluster at the middle of the spine:
+A0, the 20 um A channel, A1, a 4 um gap and the B stack (B0 two rows above
+B1), 74.136 um in all, centred on the die from 160.110 to 234.246 um. Each
+tile beside the cluster loses 31.1 um of its edge to it, and its pins end
+4.0 um before the cluster, so no wire has to reach a tile pin behind a
+macro.
+
+Over a macro the macro itself blocks M1 to M4, and M5 and M7 run north-south,
+so M6 is the only layer on which a wire crosses the cluster. A0 has 1,312 M6
+tracks over its 84 um, of which the 16 pairs of M6 supply straps take 192,
+leaving 1,120. On the placed top 1,299 nets have pins on both sides of A0:
+the slice data of the tiles on the far side of the gather (about 384 after
+its first level), the slice write data to every tile (128), the holding
+registers' write words to the macros (about 300), the A and B elements for
+two tile columns (about 130), the scan enable tree, resets, clocks and
+controls. Since they outnumber the M6 tracks, the spine keeps two strips of
+20 rows (5.4 um) free of logic, one below and one above the cluster, each
+adding about 240 horizontal tracks on M2, M4 and M6. The spine is thus
+20 + 316 + 20 = 356 rows, 96.12 um. The middle 316 rows (85.32 um) hold the
+84 um A macros and the 84.54 um B stack.
+
+With these figures a row of tiles is 4 x 87.102 + 3 x 11.934 = 384.210 um
+and the top's outline is 394.254 x 216.540 um, 85,372 um2, 1.82:1. Exactly
+2:1 cannot be reached within the area limit of 85,600 um2 while the macros
+stand upright and the strips carry the wires that cross them. With the
+strips the die is 216.54 um high, and the area limit then allows a width of
+395.3 um at most, 1.83:1, whereas 2:1 would take 93,780 um2. Without the
+strips the die could be 205.74 um high and 2:1 would fit in 84,658 um2 with
+wider side edges, but the wires that cross the cluster then overflow its
+M6 tracks (the attempts are recorded with the layout runs). Turned by 90
+degrees, a macro's M4 pins face north or south, and the router reaches none
+of them. Turned by 90 degrees, a macro's
+M4 pins face north or south, and the router reaches none of them (the
+attempts are recorded with the layout runs).
 
 The spine is arranged by data flow. From west to east it holds the link
 registers and queues within 40 um of the west edge, the command sequencer, the
-scaler and the packer, then the macro cluster with the feeders and the gather at
-the spine's middle, and the east half of the distribution. The four macros
-stand in a row with their pin edges facing two feeder channels: A0 and A1 face
-each other across the A channel, and B0 stacked two rows above B1 faces the B
-channel. The
-link pins occupy the spine's span of the west edge. The ring and scan pins sit
-on the south edge at the mouths of the channels between the lower tiles. The
-top routes signals on M1 to M7.
+scaler and the packer, then the macro cluster with the feeders and the gather
+at the spine's middle, and the east half of the distribution. A0 and A1 face
+each other across the A channel, and the B stack's pins face east. The link
+pins occupy the spine's span of the west edge less 10 um at each end. The
+ring pins, the pins of scan chain 15 and the scan pins of the chains that
+begin in the two west tile columns sit on the south edge at the mouth of the
+channel between tiles 4 and 5, the scan pins of the chains that begin in the two east columns at the
+mouth between tiles 6 and 7, and scan_en alone at the middle mouth, which
+opens under the cluster. The top routes signals on M1 to M7.
 
 9. Power grid
 =============
 
 Tiles use M1 and M2 rails with M5 and M6 straps and present their supplies as M6
-pins. The top adds M7 straps (0.544 um wide, 10.8 um apart), which also reach
+pins. The top's rows have the same rails and M5 and M6 straps (0.12 and
+0.288 um wide, 5.4 um apart), and its M6 straps also run over the staging
+macros, where they take 192 of the 1,312 M6 tracks over A0. The top adds M7 straps (0.544 um wide, 10.8 um apart), which also reach
 the tiles' M6 pins, and an M8 and M9 mesh (1.6 um straps, 7.2 um apart) that
 carries the power. Over the staging macros, M5 straps 1.08 um apart
 cross the macros' M4 supply stripes. The static drop limit of 3% is shared as 1.0%

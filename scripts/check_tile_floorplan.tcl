@@ -6,8 +6,10 @@
 # Targets of the specification: 54% starting utilization, a 3:2 outline,
 # every signal pin on the north edge, supply pins on M6 alone, signals on
 # M1 to M6, four scan chains from scan_in[k] to scan_out[k], none ending on
-# a synchronizer's first stage.
+# a synchronizer's first stage. The east end of the north edge holds no pin
+# over its last 34 um, which the staging macros face at the top.
 set target(utilization) 0.54
+set target(pin_free)    34.0
 set target(aspect)      1.5
 set target(layers)      {M1 M6}
 set target(chains)      4
@@ -85,6 +87,8 @@ set low  [[$tech findLayer [lindex $target(layers) 0]] getRoutingLevel]
 set high [[$tech findLayer [lindex $target(layers) 1]] getRoutingLevel]
 
 set off_edge {}
+set in_free {}
+set free_west [expr {[$die xMax] - round($target(pin_free) * $units)}]
 set pins 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL"} {
@@ -98,6 +102,9 @@ foreach bterm [$block getBTerms] {
             if {[$box yMax] == [$die yMax] && $layer >= $low && $layer <= $high} {
                 set on_north 1
             }
+            if {[$box xMax] > $free_west} {
+                lappend in_free [$bterm getName]
+            }
         }
     }
     if {!$on_north} {
@@ -106,6 +113,9 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {$pins > 0 && ![llength $off_edge]}] \
     "$pins signal pins on the north edge on M1 to M6[expr {[llength $off_edge] ? ", not: [lrange $off_edge 0 9]" : ""}]"
+verdict [expr {$pins > 0 && ![llength $in_free]}] \
+    [format "no signal pin on the east %.1f um of the north edge%s" $target(pin_free) \
+        [expr {[llength $in_free] ? ", but [llength $in_free] such as [lrange $in_free 0 4]" : ""}]]
 
 foreach net {VDD VSS} {
     set layers {}

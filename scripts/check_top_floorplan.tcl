@@ -4,10 +4,12 @@
 # ============================================================================
 
 # Targets of the specification: upper tiles mirrored about the x axis and
-# lower tiles upright, channels between tiles of at most 12 um, an outline
-# near 2:1, the link on the west edge within the spine, the ring and scan
-# ports on the south edge, signals on M1 to M7 and the supply mesh on M8 and
-# M9. The halo is the flow's keep-out around every tile and macro.
+# lower tiles upright, the two east columns also turned about the y axis,
+# no tile pin in front of a staging macro, channels between tiles of at most
+# 12 um, an outline near 2:1, the link on the west edge within the spine, the
+# ring and scan ports on the south edge, signals on M1 to M7 and the supply
+# mesh on M8 and M9. The halo is the flow's keep-out around every tile and
+# macro.
 set target(channel)    12.0
 set target(aspect)     2.0
 set target(aspect_tol) 0.2
@@ -122,8 +124,9 @@ if {[llength $tiles] == 8} {
     verdict [expr {$spine_top > $spine_bottom}] \
         "spine from [um $spine_bottom] to [um $spine_top] um, [um [expr {$spine_top - $spine_bottom}]] um tall"
 
-    foreach {first last orient side facing} {0 3 MX above south 4 7 R0 below north} {
+    foreach {first last orients side facing} {0 3 {MX MX R180 R180} above south 4 7 {R0 R0 MY MY} below north} {
         for {set k $first} {$k <= $last} {incr k} {
+            set orient [lindex $orients [expr {$k - $first}]]
             set inst [lindex $tiles $k]
             set box  [$inst getBBox]
             set edge [pin_edge $inst]
@@ -225,6 +228,30 @@ if {[dict size $macros] == 4} {
 
 # No row may come closer to a tile or macro than the halo, so the rows must
 # have been cut around each of them.
+# No tile pin may lie in front of a staging macro, where no wire reaches it.
+if {[dict size $macros] == 4 && [llength $tiles] == 8} {
+    set shadowed {}
+    set nearest [$die dx]
+    foreach tile $tiles {
+        foreach iterm [$tile getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            foreach label [dict keys $macros] {
+                set box [[dict get $macros $label] getBBox]
+                if {[$pin xMax] > [$box xMin] && [$pin xMin] < [$box xMax]} {
+                    lappend shadowed "[$tile getName]/[[$iterm getMTerm] getName] ($label)"
+                } else {
+                    set nearest [expr {min($nearest, abs([$pin xMax] - [$box xMin]), abs([$pin xMin] - [$box xMax]))}]
+                }
+            }
+        }
+    }
+    verdict [expr {![llength $shadowed]}] \
+        "no tile pin in front of a staging macro, nearest [um $nearest] um from one[expr {[llength $shadowed] ? ", but [llength $shadowed] such as [lrange $shadowed 0 4]" : ""}]"
+}
+
 set halo [expr {round($target(halo) * $units)}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {

@@ -45,17 +45,17 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Spread evenly over the edge, on the pin layer's tracks.
+# Spread evenly over the pin span of the edge, on the pin layer's tracks.
 set layer  [[ord::get_db_tech] findLayer $tile(pin_layer)]
 set tracks [[$block findTrackGrid $layer] getGridX]
-set width  [expr {double([$die dx]) / $units}]
+lassign $tile(pin_span) span_west span_east
 set top    [expr {double([$die yMax]) / $units}]
-set pitch  [expr {$width / [llength $placed]}]
+set pitch  [expr {($span_east - $span_west) / [llength $placed]}]
 
 set index 0
 set previous -1
 foreach name $placed {
-    set x [expr {round(($index + 0.5) * $pitch * $units)}]
+    set x [expr {round(($span_west + ($index + 0.5) * $pitch) * $units)}]
     set track [lsearch -sorted -integer -bisect $tracks $x]
     if {$track <= $previous} {
         set track [expr {$previous + 1}]

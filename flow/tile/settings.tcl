@@ -38,6 +38,12 @@ set tile(pin_groups) {
     slice_read    {sr_valid sr_acc sr_column sr_index sr_half sr_data_valid sr_data}
 }
 
+# The pins take the edge from 0.5 um to 52.0 um, counted from the west end
+# in the tile's own frame, and the east 35.1 um stay free. At the top the
+# staging macros stand in front of that end of the tiles beside them, and no
+# wire can reach a pin behind a macro (specification, section 8).
+set tile(pin_span)      {0.5 52.0}
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -15,17 +15,25 @@ set row_height 0.270
 # Outline
 # ----------------------------------------------------------------------------
 
-# The outline follows from the tile's own outline. Four tiles and three 10 um
-# channels make a row. The spine is 100 um, which leaves 8 um above and below
-# the 84 um A macros. Every wire to the tile pins in front of the macros runs
-# along these strips, and at 4 um they overflowed in global routing.
+# The outline follows from the tile's own outline. Four tiles and three
+# channels of 221 sites (11.934 um) make a row. The macro placer puts a tile
+# on the 36 nm grid of its pins, which moves it by up to 18 nm, so a channel
+# of 222 sites came out 12.006 um wide. The macros' part of the spine is
+# 316 rows, 85.32 um, which the upright 84 um A macros fill; no tile pin lies
+# in front of a macro, so no wire has to pass between a macro and a tile.
+# Over a macro only M6 runs east-west, and the wires that cross the cluster
+# outnumber its M6 tracks, so strips of rows below and above the cluster are
+# kept free of logic for them.
 set tile_master  [[ord::get_db] findMaster mxu_tile]
 set tile_width   [ord::dbu_to_microns [$tile_master getWidth]]
 set tile_height  [ord::dbu_to_microns [$tile_master getHeight]]
-set channel      [expr {round(10.0 / $site_width) * $site_width}]
+set channel      [expr {221 * $site_width}]
 set edge_x       [expr {round(5.0 / $site_width) * $site_width}]
 set edge_y       [expr {8 * $row_height}]
-set spine        [expr {370 * $row_height}]
+set macro_rows   316
+set strip_rows   20
+set strip_above  20
+set spine        [expr {($macro_rows + $strip_rows + $strip_above) * $row_height}]
 set die_width    [expr {4 * $tile_width + 3 * $channel + 2 * $edge_x}]
 set die_height   [expr {ceil((2 * $tile_height + $spine + 2 * $edge_y) / $row_height) * $row_height}]
 set spine_bottom [expr {$edge_y + $tile_height}]
@@ -45,10 +53,16 @@ puts [format "Outline %.3f x %.3f um, spine %.3f to %.3f um" $die_width $die_hei
 # ----------------------------------------------------------------------------
 
 # Upper tiles are mirrored about the x axis so that their pins face the spine.
+# A tile's pins take the west part of its edge. The tiles of the two east
+# columns are turned about the y axis as well (R180 above, MY below), so that
+# the pin-free end of every tile beside the macro cluster faces the cluster.
 for {set column 0} {$column < 4} {incr column} {
     set x [expr {$edge_x + $column * ($tile_width + $channel)}]
-    place_macro -macro_name u_tile_$column -location [list $x $spine_top] -orientation MX
-    place_macro -macro_name u_tile_[expr {$column + 4}] -location [list $x $edge_y] -orientation R0
+    set turned [expr {$column >= 2}]
+    place_macro -macro_name u_tile_$column -location [list $x $spine_top] \
+        -orientation [expr {$turned ? "R180" : "MX"}]
+    place_macro -macro_name u_tile_[expr {$column + 4}] -location [list $x $edge_y] \
+        -orientation [expr {$turned ? "MY" : "R0"}]
 }
 
 # ----------------------------------------------------------------------------
@@ -72,13 +86,20 @@ set a_master   [[ord::get_db] findMaster fakeram_256x128]
 set b_master   [[ord::get_db] findMaster fakeram_256x64]
 set a_width    [ord::dbu_to_microns [$a_master getWidth]]
 set a_height   [ord::dbu_to_microns [$a_master getHeight]]
+set b_width    [ord::dbu_to_microns [$b_master getWidth]]
 set b_height   [ord::dbu_to_microns [$b_master getHeight]]
 set a_channel  [expr {round(20.0 / $site_width) * $site_width}]
 set macro_gap  [expr {round(4.0 / $site_width) * $site_width}]
+
+# The cluster is centred on the die, so that the two tiles beside it lose
+# the same length of their edges to it.
+set cluster    [expr {2 * $a_width + $a_channel + $macro_gap + $b_width}]
 set middle_x   [expr {round($die_width / 2 / $site_width) * $site_width}]
-set macro_y    [expr {round(($spine_bottom + ($spine - $a_height) / 2) / $row_height) * $row_height}]
-set a0_x       [expr {$middle_x - $a_channel / 2 - $a_width}]
-set a1_x       [expr {$middle_x + $a_channel / 2}]
+set a0_x       [expr {round(($middle_x - $cluster / 2) / $site_width) * $site_width}]
+set a1_x       [expr {$a0_x + $a_width + $a_channel}]
+set strip_top  [expr {$spine_bottom + $strip_rows * $row_height}]
+set macro_part [expr {$macro_rows * $row_height}]
+set macro_y    [expr {round(($strip_top + ($macro_part - $a_height) / 2) / $row_height) * $row_height}]
 set b_x        [expr {$a1_x + $a_width + $macro_gap}]
 
 # B0 stands two rows above B1. Abutted, B0's lowest read data pin lay 60 nm
@@ -87,8 +108,11 @@ set b_gap      [expr {2 * $row_height}]
 
 place_macro -macro_name [staging_macro fakeram_256x128 0] -location [list $a0_x $macro_y] -orientation MY
 place_macro -macro_name [staging_macro fakeram_256x128 1] -location [list $a1_x $macro_y] -orientation R0
-place_macro -macro_name [staging_macro fakeram_256x64 1]  -location [list $b_x $macro_y] -orientation MY
-place_macro -macro_name [staging_macro fakeram_256x64 0]  -location [list $b_x [expr {$macro_y + $b_height + $b_gap}]] -orientation MY
+set b_y        [expr {round(($strip_top + ($macro_part - 2 * $b_height - $b_gap) / 2) / $row_height) * $row_height}]
+place_macro -macro_name [staging_macro fakeram_256x64 1]  -location [list $b_x $b_y] -orientation MY
+place_macro -macro_name [staging_macro fakeram_256x64 0]  -location [list $b_x [expr {$b_y + $b_height + $b_gap}]] -orientation MY
+puts [format "Macro cluster %.3f to %.3f um, A macros at y %.3f um, B stack at y %.3f um" \
+    $a0_x [expr {$b_x + $b_width}] $macro_y $b_y]
 
 # ----------------------------------------------------------------------------
 # Channels
@@ -105,17 +129,16 @@ for {set column 0} {$column < 3} {incr column} {
     }
 }
 
-# The strips above and below the macro cluster carry the wires to the tile
-# pins in front of the macros, and the A channel's mouths open onto them, so
-# the placer keeps logic out of the strips too.
-set cluster_west [ord::microns_to_dbu $a0_x]
-set cluster_east [ord::microns_to_dbu [expr {$b_x + $a_width}]]
-set macro_bottom [ord::microns_to_dbu $macro_y]
-set macro_top    [ord::microns_to_dbu [expr {$macro_y + $a_height}]]
-foreach {bottom top} [list [ord::microns_to_dbu $spine_bottom] $macro_bottom \
-                           $macro_top [ord::microns_to_dbu $spine_top]] {
-    set blockage [odb::dbBlockage_create $block $cluster_west $bottom $cluster_east $top]
-    $blockage setSoft
+# The strips below and above the cluster carry the wires that cross it, on
+# every layer, so the placer keeps logic out of them.
+foreach {bottom top} [list $spine_bottom $strip_top \
+                           [expr {$strip_top + $macro_part}] $spine_top] {
+    if {$top > $bottom} {
+        set blockage [odb::dbBlockage_create $block \
+            [ord::microns_to_dbu [expr {$a0_x - 2}]] [ord::microns_to_dbu $bottom] \
+            [ord::microns_to_dbu [expr {$b_x + $b_width + 2}]] [ord::microns_to_dbu $top]]
+        $blockage setSoft
+    }
 }
 
 # ----------------------------------------------------------------------------

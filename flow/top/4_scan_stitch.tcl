@@ -6,6 +6,7 @@
 source flow/common/open_stage.tcl
 source flow/common/report_stage.tcl
 source flow/common/scan_stitch.tcl
+source flow/top/scan_enable.tcl
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -182,7 +183,15 @@ foreach inst [$block getInsts] {
 }
 puts "scan stitch: [llength $tile_buffers] tile scan enable buffers"
 
-scan_buffer_enable scan_en BUFx4_ASAP7_75t_R 16
+# The tree is cut at both ends of the macro cluster.
+set cuts {}
+foreach inst [$block getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+        lappend cuts [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+    }
+}
+top_scan_enable_tree scan_en BUFx4_ASAP7_75t_R 16 \
+    [list [tcl::mathfunc::min {*}$cuts] [tcl::mathfunc::max {*}$cuts]]
 foreach buffer $tile_buffers {
     set_dont_touch [$buffer getName]
 }

@@ -27,8 +27,10 @@ set_io_pin_constraint \
 # Ring and scan pins sit at the mouths of the channels between the lower
 # tiles, and are routed up through them. Chain 15 shifts on ring_clk and
 # stays with the ring. Chains 0 to 13 begin in tile k/2 and go on through
-# the top's flops beside that tile, so each chain's pins take the mouth next
-# to its tile's column.
+# the top's flops beside that tile, so each chain's pins take the mouth on
+# its tile's side of the macro cluster: the west mouth for the two west
+# columns and the east mouth for the two east columns. The middle mouth
+# opens under the cluster and takes only scan_en.
 set mouths {}
 for {set column 4} {$column < 7} {incr column} {
     set west [ord::dbu_to_microns [[[$block findInst u_tile_$column] getBBox] xMax]]
@@ -39,7 +41,7 @@ for {set column 4} {$column < 7} {incr column} {
 set mouth_pins [list [get_ports {ring_* scan_in[15] scan_out[15]}] [get_ports scan_en] {}]
 for {set chain 0} {$chain < 15} {incr chain} {
     set column [expr {($chain / 2) % 4}]
-    set mouth  [expr {min($column, 2)}]
+    set mouth  [expr {$column < 2 ? 0 : 2}]
     lset mouth_pins $mouth [concat [lindex $mouth_pins $mouth] \
         [get_ports "scan_in\[$chain\]"] [get_ports "scan_out\[$chain\]"]]
 }

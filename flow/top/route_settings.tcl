@@ -60,15 +60,16 @@ set top(signal_layers)    M2-M7
 
 # Capacity held back from global routing on each layer. The spine's cells
 # fill under a fifth of its rows, so less is held back than in the tile.
-# Over the staging macros M6 is the only horizontal layer, and the 4 um
-# strips between the macros and the tiles' pins carry every wire to the
-# pins in front of the macros, so M6 and M4 keep the most.
+# Over the staging macros M6 is the only horizontal layer, and every wire
+# that crosses the macro cluster runs there or in the strips beside it. The
+# wires over a macro are straight and reach no pin there, so M6 keeps all
+# its tracks, and M4 keeps the most of the rest.
 set top(layer_adjustment) {
     M2 0.35
     M3 0.20
     M4 0.15
     M5 0.15
-    M6 0.10
+    M6 0.00
     M7 0.10
 }
 set top(route_iterations) 64

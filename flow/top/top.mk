@@ -136,7 +136,7 @@ endef
 $(eval $(call top_stage,1_floorplan,$(TOP_NETLIST),flow/top/pins.tcl flow/top/pdn.tcl))
 $(eval $(call top_stage,2_scan_swap,$(TOP_BUILD)/1_floorplan.odb,flow/common/scan_swap.tcl))
 $(eval $(call top_stage,3_place_initial,$(TOP_BUILD)/2_scan_swap.odb,flow/top/pins.tcl flow/top/regions.tcl))
-$(eval $(call top_stage,4_scan_stitch,$(TOP_BUILD)/3_place_initial.odb,flow/common/scan_stitch.tcl))
+$(eval $(call top_stage,4_scan_stitch,$(TOP_BUILD)/3_place_initial.odb,flow/common/scan_stitch.tcl flow/top/scan_enable.tcl))
 $(eval $(call top_stage,5_place,$(TOP_BUILD)/4_scan_stitch.odb))
 $(eval $(call top_stage,6_repair,$(TOP_BUILD)/5_place.odb))
 $(eval $(call top_stage,7_detail,$(TOP_BUILD)/6_repair.odb,flow/top/link_region.tcl))
