@@ -16,13 +16,10 @@ set_routing_layers -signal $top(signal_layers) -clock $top(clock_layers)
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-# Hold on the link inputs is repaired on placed and globally routed
-# estimates, which put the link registers' clock at FF up to 25 ps later
-# against the mean arrival than extraction does. The inputs get more hold
-# cells than they need, and every picosecond of them at FF costs about two
-# of setup at SS. Here they are timed on the extracted routes and the
-# surplus is removed.
-layout_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Hold on the link inputs is repaired on estimates. Every picosecond of
+# surplus hold at FF there costs about two of setup at SS, so the inputs
+# are timed on the extracted routes and a hold cell that they do not need
+# is removed. Since the estimates read the extraction rules, none has been.
 layout_extract
 
 report_worst_slack -max -digits 1

@@ -54,7 +54,6 @@ set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-layout_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 layout_extract
 write_spef $layout_dir/$stage.spef
 
