@@ -11,6 +11,7 @@ TILE_THREADS := 6
 TOP_THREADS  := 4
 FLOW_HOME    ?= /opt/orfs/flow
 KLAYOUT      ?= klayout
+PYTHON_EXE   ?= python3
 OPENROAD     ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 

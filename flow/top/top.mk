@@ -204,13 +204,11 @@ $(TOP_BUILD)/reports/%.png: $(TOP_BUILD)/%.def flow/top/image.tcl
 	  timeout 600 $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/top/image.tcl \
 	  > $(TOP_BUILD)/logs/image_$*.log 2>&1
 
-# A small picture of the final top for the run records.
-runs/top_layout.png: $(TOP_BUILD)/12_final.def flow/top/image.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_RESOLUTION=0.6 \
-	  IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TOP_TILE_LEF)" \
-	  IMAGE_DEF=$< IMAGE_PNG=$@ \
-	  timeout 600 $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/top/image.tcl \
-	  > $(TOP_BUILD)/logs/image_runs.log 2>&1
+# Floorplan picture of the final top for the README: tiles, labelled
+# staging macros, registers by module, pins, routing left out.
+runs/top_layout.png: $(TOP_BUILD)/12_final.def scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py $< $@ \
+	  $(CELL_LEFS) $(SRAM_LEFS) $(TOP_TILE_LEF) > $(TOP_BUILD)/logs/picture_runs.log 2>&1
 
 .PHONY: route-top gds-top
 route-top: $(TOP_BUILD)/12_final.odb
