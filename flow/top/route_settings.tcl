@@ -38,16 +38,18 @@ set top(hold_margin)      10
 set top(sram_hold_margin) 20
 
 # The link's input budgets count from the mean clock arrival, which a
-# session with both corners loaded puts later at FF than sign-off, one
-# corner at a time, does. The registers behind the link's input pins get
-# this further hold margin, which sign-off's 0.5 ps miss there asked for.
-set top(link_hold_margin) 4
+# session with both corners loaded puts about 5 ps later at FF than a
+# session with one corner, as sign-off runs. The registers behind the link's
+# input pins get this further hold margin, so that hold there stays near
+# 10 ps in one-corner timing. With 4 ps, after the estimates were made to
+# read the extraction rules, flat timing read +5.3 ps there.
+set top(link_hold_margin) 9
 
 # The routed top's link inputs keep hold cells only while setup at SS stays
 # under the first figure, and each cell leaves hold at FF above the second
 # (ps, on extracted routes with both corners loaded).
 set top(eco_setup_target) 15
-set top(eco_hold_target)  12
+set top(eco_hold_target)  13
 
 # ----------------------------------------------------------------------------
 # Routing
