@@ -14,7 +14,11 @@ specification, and the testbench run or flow run that covers it. Runs named
 on the frozen RTL. Findings FP-1 to FP-8 come from the review of a revised
 floorplan that laid the staging macros on their side for a 2:1 outline. That
 revision was not adopted, and its findings that also hold for the built
-floorplan are fixed in the specification.
+floorplan are fixed in the specification. Findings FP-9 to FP-17 come from
+the review of release 1.1's floorplan (specification section 8), with the
+macros upright, the tile pins out of their shadow and strips beside the
+cluster. The runs named for them are the outline attempts of release 1.1
+and the release 1.1 run.
 
 1. Findings
 ===========
@@ -175,6 +179,77 @@ The findings are listed below.
      - low
      - The floorplan section gives 5.022 um.
      - Floorplan check (outline 388.422 x 220.320 um).
+   * - FP-9
+     - The only east-west cut through the cluster is narrow: 1,120 free M6
+       tracks over A0, and each 5.4 um strip adds 196 tracks on M4 and M6
+       (about 240 with M2), against about 1,300 nets that cross A0. A layer
+       adjustment above 0.14 on these layers overflows the cut, and the
+       strips cannot grow within the 85,600 um2 limit.
+     - high
+     - M6 keeps all its tracks in global routing, and the scan enable tree
+       groups no loads across the cluster. The margin stays thin.
+     - Outline attempt 3 (904 tracks over after global routing, 0 router
+       violations) and the whole top sign-off (routing).
+   * - FP-10
+     - The list of crossing nets leaves about 250 unexplained, and about
+       380 could be avoided by a 4-to-1 gather per half east of the B
+       stack and by sending the slice write data on the queue's bus.
+     - medium
+     - Not adopted, because both need RTL changes and the RTL is frozen.
+       The specification names the groups that the count found.
+     - Count of the nets across A0 on the placed top (1,295), outline
+       attempts of release 1.1.
+   * - FP-11
+     - The tile pitch of 99.090 um is 2,752.5 M3 pitches, so half of the
+       tiles' M3 pins would lie off the top's M3 tracks.
+     - medium
+     - The macro placer puts every tile on the 36 nm grid of its pins. With
+       channels of 221 sites each channel measures 11.934 um.
+     - Floorplan check (channels) and the whole top sign-off (routing, LVS).
+   * - FP-12
+     - The B stack's two-row gap (0.54 um) is 11.25 M4 pitches, so B0's and
+       B1's pins cannot both lie on M4 tracks.
+     - medium
+     - None: the stack is as in release 1.0, and the router reaches every
+       pin.
+     - Outline attempt 3 (0 router violations) and the whole top sign-off
+       (routing, LVS).
+   * - FP-13
+     - The top leaves about 200 um2 under its 85,600 um2 limit, so the
+       tile cannot gain a row, although scan flops are swapped in after the
+       floorplan.
+     - medium
+     - None: the tile keeps its outline and utilization, and its placed
+       utilization stays under 80%.
+     - Tile sign-off (goals) and the tile floorplan check (65.3% placed).
+   * - FP-14
+     - The stated reason for missing 2:1 was wrong: without the strips, 2:1
+       fits in 84,658 um2 with wider side edges.
+     - low
+     - Specification section 8.2 now gives the reason: with the strips the
+       area limit allows 1.83:1 at most, and without them the crossing
+       wires overflow (attempts 1 and 2).
+     - Floorplan check (outline 394.254 x 216.540 um, 1.82:1).
+   * - FP-15
+     - One feeder register set cannot reach every tile within the 230 um of
+       one cycle, since the operand pins lie up to 372 um apart.
+     - medium
+     - None needed for the operands: the feeder has one register set per
+       tile column, which serves two tiles. The slice write register does
+       serve all eight tiles.
+     - Whole top sign-off (slack) and flat timing of the top.
+   * - FP-16
+     - The pins of scan chain 15 were not placed by the text.
+     - low
+     - Section 8.2 places them with the ring pins at the west mouth.
+     - Floorplan check (south edge pins) and the top's scan shift check.
+   * - FP-17
+     - The text said that no wire passes between a macro and a tile, gave
+       84 um as 316 rows, and counted M6 straps that the power grid section
+       did not list.
+     - low
+     - Sections 8.2 and 9 were corrected.
+     - None needed.
 
 2. Cases found not to hold
 ==========================

@@ -447,7 +447,7 @@ macro.
 Over a macro the macro itself blocks M1 to M4, and M5 and M7 run north-south,
 so M6 is the only layer on which a wire crosses the cluster. A0 has 1,312 M6
 tracks over its 84 um, of which the 16 pairs of M6 supply straps take 192,
-leaving 1,120. On the placed top 1,299 nets have pins on both sides of A0:
+leaving 1,120. On the placed top 1,295 nets have pins on both sides of A0:
 the slice data of the tiles on the far side of the gather (about 384 after
 its first level), the slice write data to every tile (128), the holding
 registers' write words to the macros (about 300), the A and B elements for

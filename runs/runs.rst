@@ -218,3 +218,57 @@ Area is the die area. The record of each run gives its cause and details.
      - 260
      - 0
      - 85,577
+   * - tile
+     - Pins on the west 52 um of the edge, top_outline_1_1.rst
+     - GDS
+     - 45.3
+     - 0
+     - 10.9
+     - 0
+     - 0
+     - 5,056.3
+   * - top
+     - Release 1.1 attempt 1, no strip, top_outline_1_1.rst
+     - 9_global_route
+     - -39.0
+     - -262.6
+     - 0.1
+     - 3,760
+     - not routed
+     - 81,147
+   * - top
+     - Release 1.1 attempt 2, strip below the cluster, top_outline_1_1.rst
+     - 9_global_route
+     - -37.4
+     - -382.0
+     - 0.0
+     - 6,951
+     - not routed
+     - 83,276
+   * - top
+     - Release 1.1 attempt 3 with 222-site channels (12.006 um), top_outline_1_1.rst
+     - GDS
+     - 17.8
+     - 0
+     - 10.0
+     - 1,094
+     - 0
+     - 85,407
+   * - top
+     - Release 1.1 attempt 3, link hold margin 4 ps, top_outline_1_1.rst
+     - GDS
+     - 20.5
+     - 0
+     - 10.3
+     - 904
+     - 0
+     - 85,372
+   * - top
+     - Release 1.1 attempt 3, link hold margin 9 ps, top_outline_1_1.rst
+     - GDS
+     - 15.3
+     - 0
+     - 10.1
+     - 868
+     - 0
+     - 85,372
