@@ -29,7 +29,7 @@ shift mode needs the same.
 1. Outline and pins
 ===================
 
-The block is 388.422 x 220.320 um (85,577 um2), with its origin at the lower
+The block is 394.254 x 216.540 um (85,372 um2), with its origin at the lower
 left corner. Its pins sit on two edges, and the LEF abstract is the source of
 every coordinate. The placement by edge is given below.
 
@@ -42,7 +42,8 @@ every coordinate. The placement by edge is given below.
      - Span
    * - ``clk``, ``rst_n``, ``link_*`` (428 pins)
      - West, M4
-     - The spine's span, 70.2 to 150.1 um from the south edge
+     - The spine's span less 10 um at each end, 70.2 to 146.3 um from the
+       south edge
    * - ``ring_*``, ``scan_*`` (101 pins)
      - South, M5
      - The mouths of the three channels between the lower tiles
@@ -62,8 +63,8 @@ the cluster's tree must deliver ``clk`` to the cores' link registers at the
 same time. The insertion delay from the ``clk`` pin to those registers is given
 in the block's Liberty view and in the release figures. In the top's whole
 sign-off run the mean arrival of clk at its 439 link port registers was
-355 ps at SS, 261 ps at TT and 210 ps at FF, with every port register within
-26 ps of it. ``ring_clk`` is the
+434 ps at SS, 329 ps at TT and 270 ps at FF, with every port register within
+24 ps of it. ``ring_clk`` is the
 register ring's clock at 4.0 ns and enters on the south edge. The two clocks
 are asynchronous, and the block crosses between them internally.
 
@@ -125,13 +126,13 @@ The block's drop is analysed with each M9 strap fed at four points 50 um
 apart along it (25, 75, 125 and 175 um from the south edge), so the
 cluster must feed every strap at least that densely. The budgets of the two
 levels take the whole 3% (2.0% in the top and 1.0% in each tile), and the
-measured drops are 1.18% in the top and 0.25% in a tile, so the cluster's
-grid may drop at most 1.57% to the block's straps while both levels stay at
+measured drops are 1.14% in the top and 0.31% in a tile, so the cluster's
+grid may drop at most 1.55% to the block's straps while both levels stay at
 their measured figures.
 
 On the sustained workload of the testbench (outer products into one
 accumulator tile while row slices of another are read out), the block draws
-92.3 mW at TT, of which 76.1 mW are the four staging macros. The macros have
+91.0 mW at TT, of which 75.1 mW are the four staging macros. The macros have
 a typical timing view only and no layout, so their power (6 mW per 256x128
 macro and 3.5 mW per 256x64 macro in the IR analysis), their timing and the
 drop around them are estimates.
