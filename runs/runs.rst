@@ -272,3 +272,12 @@ Area is the die area. The record of each run gives its cause and details.
      - 868
      - 0
      - 85,372
+   * - both
+     - Release run at b097630: make signoff, make handoff check-handoff, release_1_1.rst
+     - GDS, sign-off and hand-off
+     - 19.9
+     - 0
+     - 8.9
+     - 868
+     - 0
+     - 85,372

@@ -25,13 +25,12 @@ is left out.
 ## Targets and results
 
 The table gives each target of the requirements against the measured result,
-with the run that measured it. The figures come from the whole sign-off runs that recorded them in
-`runs/signoff.csv` (`signoff run --record`, tile and top, DRC included) on
-the layouts of release 1.1's floorplan, and from the project's own checks
-on the same layouts (runs/top_outline_1_1.rst). The top's run failed only
-its `levels` check, which read an earlier tile run that had failed on the
-record before it was renewed; the release run repeats both levels from a
-fresh clone.
+with the run that measured it. The figures come from the release run of
+release 1.1, commit `b097630`: `make signoff` and `make handoff
+check-handoff` from a fresh clone (runs/release_1_1.rst), that is the tile's
+and the top's whole sign-off runs, DRC included, and the project's own checks
+on the same layouts. `runs/signoff.csv` holds the figures of the whole
+sign-off runs that recorded them on the same layouts.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
@@ -64,13 +63,16 @@ the die is 216.54 um high, and the area limit of 85,600 um2 then allows
 
 ## Status
 
-This commit is the candidate for release 1.1. Its layouts passed every
-check of the whole sign-off runs that recorded `runs/signoff.csv` (tile:
-`SIGNOFF PASS mxu_tile: 27 passed`; top: 28 passed, DRC included, and
-`levels` failed as stated above), and every own check. The release run of
-`make signoff` and `make handoff check-handoff` from a fresh clone of this
-commit decides the release. Release 1.0 is commit `e3a902c`
-(runs/release.rst).
+Release 1.1 is commit `b097630`. From a fresh clone of it, `make signoff`
+rebuilt both levels and gave `SIGNOFF PASS mxu_tile: 27 passed` and, DRC included,
+`SIGNOFF PASS mxu_top: 29 passed`, with every own check passing, in 89 minutes at
+THREADS=10; `make handoff check-handoff` then built the hand-off files and
+read them back, `check-handoff: PASS`, in 14 minutes
+(runs/release_1_1.rst, verdict lines in runs/release_1_1_excerpt.txt). The
+project's own checks pass at both levels: scan shift through every chain, the
+four-state reset check, flat timing in both modes at SS and FF, SLVT share,
+utilization, channel widths, clock skew and insertion delay. Release 1.0 is
+commit `e3a902c` (runs/release.rst).
 
 Changed since release 1.0:
 
@@ -142,8 +144,30 @@ What is closed:
   outlines, and each level's constraints of both modes at each corner,
   read without the sign-off command's SDC helper, against the sign-off's
   worst slacks and reference arrivals within 5 ps) and passes.
-- The release run of `make signoff` and `make handoff check-handoff` from
-  one fresh clone of release 1.0's commit (runs/release.rst).
+- The release runs of `make signoff` and `make handoff check-handoff` from
+  one fresh clone of each release commit (runs/release.rst,
+  runs/release_1_1.rst).
+
+## Release 1.1
+
+Release 1.1 is commit `b097630`, built and signed off by the release run of
+runs/release_1_1.rst. It contains what release 1.0 contained, on the new
+outline:
+
+- The RTL of `mxu_tile` and `mxu_top` (unchanged), the reference model and
+  the testbench, the constraints of both levels in both modes, and the
+  layout scripts that build both levels from synthesis to GDS.
+- The hand-off built by `make handoff` into `build/handoff`: for each level
+  the GDS (the top's merged with the tiles), the LEF abstract, Liberty at
+  SS, TT and FF, the final netlist, SPEF under each corner's name and the
+  constraints of each mode at each corner, with a manifest of checksums and
+  the commit; `make check-handoff` reads them back.
+- The specification, the interface, the design review table, the
+  integration notes and the run records.
+
+Open in this release: the black-box staging macros, the one surviving
+control mutant, the bench's queue model, the hand-off parasitics and the
+two-corner hold margin, as listed under Status.
 
 ## Release 1.0
 
