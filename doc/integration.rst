@@ -115,6 +115,14 @@ beat only with a credit. The ring master sends the block no write or commit
 between a commit and its return, and commits again after any ``rst_n`` that
 the ring did not see.
 
+From release 1.2, bit 13 of a channel's shift and zero point field (``field``
+= 1) enables ReLU for that channel, so results whose rounded quotient is
+negative come out as the channel's zero point (Orchid-MXU interface document,
+section 4.4). The bit resets to 0, which keeps the scaling of earlier releases.
+It is committed with the table like the other fields, and a read of the field
+returns it. Release 1.1 ignored the bit, so software written for it must write
+it as 0.
+
 5. Power
 ========
 

@@ -267,7 +267,13 @@ scaled with the channel entry of its column (section 6.3) to an INT8 result:
    one when the remainder ``p - floor(p / 2**shift) * 2**shift`` is above
    ``2**(shift-1)``, or equal to it while ``floor(p / 2**shift)`` is odd.
 3. ``y = q + zero_point``.
-4. The result is ``y`` clamped to -128 to 127.
+4. ``r`` is ``y`` clamped to -128 to 127.
+5. The result is ``zero_point`` when the channel's ``relu`` bit is set and
+   ``q`` is negative, and ``r`` otherwise.
+
+With ``relu`` set the result is therefore ``max(r, zero_point)``. The sign in
+step 5 is that of ``q`` after rounding, so a quotient that rounds up from -1 to
+0 is not negative.
 
 The results are packed in order, sixteen to a result word (section 5.1). With
 ``flag`` set, every slice that is read is set to zero in the same pass, and
@@ -395,8 +401,8 @@ below.
      - Sent as 0, returned unchanged
    * - 15:0
      - ``data``
-     - Scale (unsigned 16 bits), or shift in bits 12:8 and zero point in bits
-       7:0
+     - Scale (unsigned 16 bits), or ``relu`` in bit 13, shift in bits 12:8
+       and zero point in bits 7:0
 
 A flit for another node, or with a status other than 0, is forwarded
 unchanged. A request to this node is served and forwarded with its status set,
@@ -409,8 +415,9 @@ with the same delay, as follows:
    * - Request
      - Service
    * - Write
-     - Writes the field of the working table. Status 1. Bits 15:13 of a shift
-       and zero point write are ignored and read back as 0.
+     - Writes the field of the working table. Status 1. Bits 15:14 of a shift
+       and zero point write are ignored and read back as 0. Bit 13 is stored as
+       ``relu``.
    * - Read
      - Replaces ``data`` with the field of the working table. Status 1.
    * - Commit
@@ -422,15 +429,18 @@ with the same delay, as follows:
 While a commit is held, a write or commit to this node is forwarded with status
 2 and has no effect. A read is served.
 
+Bit 13 of the shift and zero point field holds ``relu`` from release 1.2.
+Releases 1.0 and 1.1 ignore it in a write and read it back as 0.
+
 6.2 Table transfer
 ------------------
 
-The working table holds eight channel entries. A commit copies it into a held
-source register and raises a request to the compute domain. The compute domain
-loads the table into its shadow copy and acknowledges, and the ring side then
-returns the commit flit. The master sends this node no write or commit between
-a commit and its return, so every transferred table is one that software wrote
-in full.
+The working table holds eight channel entries (section 6.3). A commit copies
+it into a held source register and raises a request to the compute domain. The
+compute domain loads the table into its shadow copy and acknowledges, and the
+ring side then returns the commit flit. The master sends this node no write or
+commit between a commit and its return, so every transferred table is one that
+software wrote in full.
 
 The compute domain makes the shadow copy active when the first value of the
 next slice read enters the scaler. Each slice read therefore uses exactly one
@@ -464,6 +474,10 @@ shown below, with its value after reset.
      - 8
      - 0
      - Signed offset added before saturation
+   * - ``relu``
+     - 1
+     - 0
+     - Results of a negative quotient are set to the zero point (section 4.4)
 
 6.4 Returned commits
 --------------------

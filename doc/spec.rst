@@ -101,8 +101,8 @@ edge. The units and their planned sizes are given below.
      - 1,300
    * - ``scaler``
      - top
-     - Four lanes of INT32 x UINT16, rounding shift, zero point, saturation;
-       active channel table
+     - Four lanes of INT32 x UINT16, rounding shift, zero point, saturation,
+       ReLU; active channel table
      - 5,500
    * - ``packer``
      - top
@@ -279,6 +279,25 @@ below. The two spare cycles are for a distribution stage that layout may add.
    * - 12
      - Result on the pins
 
+The scaler takes four values a cycle through four stages, and each value
+carries the entry of its channel with it. Stage 1 registers the value with that
+entry, taken from the active table, or from the shadow copy when the first
+values of a slice read take a pending table (section 6). Stage 2 registers the
+exact 48-bit product. Stage 3 shifts the product and registers the low ten bits
+of the floor quotient, its sign, a flag for a quotient within -512 to 511 and
+the rounding decision. A quotient outside that range saturates whatever the
+zero point, so its other bits are not kept. Stage 4 adds the zero point and the
+rounding bit, saturates, and loads the scaler's output register.
+
+From release 1.2 each entry also holds the ``relu`` bit. Stage 1 selects it
+with the rest of the entry, through the same shadow bypass, and stages 1 to 3
+carry it in one register per lane (``relu_s1`` to ``relu_s3``). Stage 4 gives
+the zero point in place of the saturated sum when ``relu`` is set and the
+rounded quotient is negative. The quotient counts as negative when its sign is
+set, except when it is in range, its ten kept bits are all ones and it rounds
+up, which takes -1 to 0. The select lies before the output register, so the
+scaler keeps four stages and the readout keeps the cycles above.
+
 4.3 Load path
 -------------
 
@@ -317,6 +336,15 @@ ring side returns the commit flit with that status once the handshake is idle.
 The scaler makes the shadow copy active when the first values of the next slice
 read enter it, and the table's entries travel with each value through the
 scaler's stages. Each slice read therefore uses exactly one table.
+
+From release 1.2 a channel entry holds 30 bits, with ``relu`` beside the
+scale, shift and zero point, so the table holds 240. The eight ``relu`` bits
+are kept in registers of their own beside each of the table's four copies: the
+working table, the held source register, the shadow copy and the active table.
+Each set of bits is loaded, clocked and reset with the copy it belongs to, so
+the source bits have no reset. On the ring side a channel's bit shares the
+clock gate of its shift and zero point field. The handshake and the point at
+which a table becomes active are unchanged.
 
 With ``clk`` at 941 ps and ``ring_clk`` at 4 ns, a request is high for at least
 one ring cycle, four ``clk`` cycles, and the compute domain sees it within
@@ -518,3 +546,37 @@ specified outcome of every hazard. The self-checking testbench drives the ports
 of ``mxu_top`` as the cores and the ring master do, checks every result against
 the model, and has the eleven runs described in its own README. The design
 review's findings map to runs as the design review table shows.
+
+12. ECO of release 1.2
+======================
+
+Release 1.2 adds the ``relu`` bit (sections 4.2 and 6) as an ECO on the routed
+top of release 1.1. The frozen RTL and the layout scripts are kept as they are,
+so the layouts of release 1.1 still rebuild from them. The changes to the RTL,
+the reference model and the testbench are patches that are applied to a copy.
+
+The change adds 44 registers, listed below by clock. Each is a scan flip-flop
+on an existing clock gate of its domain and is stitched into a chain of its
+own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 30 20
+
+   * - Clock
+     - Registers
+     - Clock gates
+     - Scan chain
+   * - ``ring_clk``
+     - Working ``relu`` (8), source ``relu`` (8)
+     - The working table's eight shift and zero point gates, the source gate
+     - Top chain 15
+   * - ``clk``
+     - Shadow ``relu`` (8), active ``relu`` (8), ``relu_s1`` to ``relu_s3``
+       (4 each)
+     - Shadow, table, stage 1, stage 2 and stage 3 gates
+     - A top chain near the scaler
+
+The added cells are placed on free sites near their loads, and no cell of the
+release 1.1 layout is moved. Only the nets that the change touches are routed
+again. The ports, the outline and the tile are unchanged.
