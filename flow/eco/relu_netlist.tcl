@@ -231,9 +231,10 @@ proc eco_cell {master name place pins} {
     return $inst
 }
 
-# A new gate that drives a new net of its own name
+# A new gate that drives a new net named after it. Verilog allows no net
+# and instance of one name, so the net's name ends in _y.
 proc eco_gate {master name place pins} {
-    set net [eco_new_net $name]
+    set net [eco_new_net ${name}_y]
     eco_cell $master $name $place [concat $pins [list Y $net]]
     return $net
 }
