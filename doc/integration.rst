@@ -116,12 +116,11 @@ between a commit and its return, and commits again after any ``rst_n`` that
 the ring did not see.
 
 From release 1.2, bit 13 of a channel's shift and zero point field (``field``
-= 1) enables ReLU for that channel, so results whose rounded quotient is
-negative come out as the channel's zero point (Orchid-MXU interface document,
-section 4.4). The bit resets to 0, which keeps the scaling of earlier releases.
-It is committed with the table like the other fields, and a read of the field
-returns it. Release 1.1 ignored the bit, so software written for it must write
-it as 0.
+= 1) enables ReLU for that channel (Orchid-MXU interface document, sections
+4.4 and 6.1). The bit resets to 0, which keeps the scaling of earlier
+releases. It is committed with the table like the other fields, and a read of
+the field returns it. Release 1.1 ignored the bit, so software written for it
+must clear the bit in every write of the field.
 
 5. Power
 ========
@@ -152,8 +151,9 @@ The block has sixteen scan chains from ``scan_in[k]`` to ``scan_out[k]``, which
 shift in ``shift`` mode at 10 ns with ``scan_en`` high. Chain 15 is clocked by
 ``ring_clk`` and the others by ``clk``. The chains invert, because the scan
 flip-flops have an inverted output. Chains 0 to 13 hold 2,676 to 2,678
-flip-flops each, chain 14 holds 4,173 and chain 15 holds 562, 42,213 in all.
-The shift frequency is 100 MHz.
+flip-flops each except chain 5 with 2,705, chain 14 holds 4,173 and chain 15
+holds 578, 42,257 in all. These are the lengths of release 1.2, because the
+delivered top is the layout of its ECO. The shift frequency is 100 MHz.
 
 7. Delivered files
 ==================

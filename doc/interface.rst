@@ -271,10 +271,6 @@ scaled with the channel entry of its column (section 6.3) to an INT8 result:
 5. The result is ``zero_point`` when the channel's ``relu`` bit is set and
    ``q`` is negative, and ``r`` otherwise.
 
-With ``relu`` set the result is therefore ``max(r, zero_point)``. The sign in
-step 5 is that of ``q`` after rounding, so a quotient that rounds up from -1 to
-0 is not negative.
-
 The results are packed in order, sixteen to a result word (section 5.1). With
 ``flag`` set, every slice that is read is set to zero in the same pass, and
 later commands see zeros there.
@@ -415,9 +411,7 @@ with the same delay, as follows:
    * - Request
      - Service
    * - Write
-     - Writes the field of the working table. Status 1. Bits 15:14 of a shift
-       and zero point write are ignored and read back as 0. Bit 13 is stored as
-       ``relu``.
+     - Writes the field of the working table. Status 1.
    * - Read
      - Replaces ``data`` with the field of the working table. Status 1.
    * - Commit
@@ -429,8 +423,10 @@ with the same delay, as follows:
 While a commit is held, a write or commit to this node is forwarded with status
 2 and has no effect. A read is served.
 
-Bit 13 of the shift and zero point field holds ``relu`` from release 1.2.
-Releases 1.0 and 1.1 ignore it in a write and read it back as 0.
+From release 1.2 software writes bit 13 of the shift and zero point field as
+the channel's ``relu`` and bits 15:14 as 0. The node ignores bits 15:14 in a
+write and reads them back as 0. Releases 1.0 and 1.1 ignored bit 13 in the
+same way, so software written for them must clear it to keep its results.
 
 6.2 Table transfer
 ------------------
@@ -477,7 +473,7 @@ shown below, with its value after reset.
    * - ``relu``
      - 1
      - 0
-     - Results of a negative quotient are set to the zero point (section 4.4)
+     - ReLU enable, step 5 of section 4.4
 
 6.4 Returned commits
 --------------------
@@ -509,7 +505,8 @@ its own domain. Its minimum length and its effect are given below.
      - 4 ``ring_clk`` cycles
      - Sets the working table to the reset table, ends any transfer on the
        ring side and drops a held commit without returning it. A transfer
-       whose request had been raised is still taken by the compute domain.
+       whose request had been raised is still taken by the compute domain
+       when ``rst_n`` is not also asserted.
 
 ``rst_n`` also resets the cores' ends of the link, so neither end sends while
 the other is in reset. The two ends leave reset within 4 cycles of each other.
@@ -523,13 +520,16 @@ after that until the grant. The cores must send their first
 when the unit counts it in every order of release. Beats that arrive before
 the first credit, or without a credit, are discarded.
 
-After ``rst_n`` alone the reset table is in use. A commit whose transfer is
-still open when the compute domain leaves reset returns with status 2. A commit
-that returned with status 1 before ``rst_n`` rose, or within 4 ring cycles after
-it rose, may have been undone by the reset, because the two domains see the
-reset at different times. The master therefore commits again once ``rst_n`` has
-been high for 4 ring cycles, and the status of that commit, and of every later
-one, is exact.
+After ``rst_n``, alone or together with ``ring_rst_n``, the reset table is in
+use. The compute domain takes a table only from a request that it has seen low
+at least once since it left reset. A request that is already high when the
+compute domain leaves reset is therefore acknowledged but never taken, and its
+commit returns with status 2, or is dropped if ``ring_rst_n`` is asserted as
+well. A commit that returned with status 1 before ``rst_n`` rose, or within 4
+ring cycles after it rose, may have been undone by the reset, because the two
+domains see the reset at different times. The master therefore commits again
+once ``rst_n`` has been high for 4 ring cycles, and the status of that commit,
+and of every later one, is exact.
 
 The ring node ignores flits while it is in reset and sends none. The master
 sends nothing to the ring until 4 ring cycles after ``ring_rst_n`` rises. A

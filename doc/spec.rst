@@ -224,17 +224,39 @@ with its test enable on ``scan_en``, so every register clocks in ``shift``.
 ----------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at their pins and each is
-sampled by a two-flop synchronizer in its own domain. Every functional register
-resets synchronously from the synchronized reset, because no ASAP7 scan
+sampled by a two-flop synchronizer in its own domain. A register with a reset
+takes it synchronously from the synchronized reset, because no ASAP7 scan
 flip-flop has an asynchronous reset. The top sends the tiles a registered copy
-of the synchronized ``rst_n``, and each tile registers it once more at its pin.
+of the synchronized ``rst_n``, and each tile registers it once more at its
+pin.
+
+Every register resets except those listed below, with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Registers without reset
+     - Reason
+   * - Held source table and its ``relu`` bits
+     - A ring reset must not change data that the compute domain may be
+       capturing (section 6)
+   * - Accumulators
+     - Their contents are kept through a reset (interface document, section
+       4.3)
+   * - Synchronizer flip-flops, the top's and the tiles' copies of ``rst_n``
+     - They carry the reset or follow their input within two cycles, well
+       inside the minimum reset length
+   * - Data of pipelines, queues and holding registers
+     - They are read only under a valid bit, request or flag that resets
 
 The minimum reset lengths follow from this chain. ``rst_n`` takes two cycles
 through the synchronizer and two more to reach the tiles' registers, and every
-pipeline of the unit is cleared by one active edge, so 8 cycles leave a margin
-of 4. ``ring_rst_n`` takes two ring cycles through its synchronizer and clears
-the ring side in one, so 4 ring cycles leave a margin of 1. The effect of each
-reset alone is given in the interface document, section 7.
+pipeline of the unit is cleared by one active edge. That is 5 cycles, so the
+minimum of 8 leaves a margin of 3. ``ring_rst_n`` takes two ring cycles
+through its synchronizer and clears the ring side in one, so 4 ring cycles
+leave a margin of 1. The effect of each reset alone is given in the interface
+document, section 7.
 
 4. Pipelines
 ============
@@ -251,8 +273,8 @@ the next cycle.
 4.2 Readout path
 ----------------
 
-The row readout is budgeted at 12 cycles against the bound of 14, as listed
-below. The two spare cycles are for a distribution stage that layout may add.
+A one-row read is budgeted at 12 cycles against the bound of 14, as listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -279,6 +301,13 @@ below. The two spare cycles are for a distribution stage that layout may add.
    * - 12
      - Result on the pins
 
+The first result of a read of two or more rows holds two rows (interface
+document, section 5.1), which are 16 values in four groups of four. The
+register files read them in cycles 4 to 7, the fourth group merges into the
+link output register in cycle 13, and the result reaches the pins in cycle 14.
+The two spare cycles therefore exist only for a one-row read. A multi-row read
+has none, so no stage may be added on the readout path.
+
 The scaler takes four values a cycle through four stages, and each value
 carries the entry of its channel with it. Stage 1 registers the value with that
 entry, taken from the active table, or from the shadow copy when the first
@@ -292,11 +321,13 @@ rounding bit, saturates, and loads the scaler's output register.
 From release 1.2 each entry also holds the ``relu`` bit. Stage 1 selects it
 with the rest of the entry, through the same shadow bypass, and stages 1 to 3
 carry it in one register per lane (``relu_s1`` to ``relu_s3``). Stage 4 gives
-the zero point in place of the saturated sum when ``relu`` is set and the
-rounded quotient is negative. The quotient counts as negative when its sign is
-set, except when it is in range, its ten kept bits are all ones and it rounds
-up, which takes -1 to 0. The select lies before the output register, so the
-scaler keeps four stages and the readout keeps the cycles above.
+the zero point in place of the saturated sum when ``relu_s3`` and the sign of
+the floor quotient (``sign_s3``) are both set. This equals the rule of the
+interface document, section 4.4, which takes the sign of the rounded quotient.
+The two signs differ only when a floor quotient of -1 rounds up to 0, and a
+quotient of 0 gives the zero point as well. The select lies before the output
+register, so the scaler keeps four stages and the readout keeps the cycles
+above.
 
 4.3 Load path
 -------------
@@ -332,6 +363,14 @@ synchronizer. The compute domain copies the held table into its shadow copy
 while the request is high, which makes the table a qualified crossing, and
 returns with the acknowledge a flag that says whether it loaded the table. The
 ring side returns the commit flit with that status once the handshake is idle.
+
+A flag of the compute domain (``fresh``) is set by ``rst_n`` and cleared once
+the synchronized request is seen low, and a table is loaded only when the
+request rises while the flag is clear. A request that is already high when the
+compute domain leaves reset is therefore acknowledged but never loaded, and
+the reset table stays in use. Its commit returns with status 2 unless a ring
+reset drops it. This covers both resets during a transfer and power-up, when
+the request may be high and the source holds no defined table.
 
 The scaler makes the shadow copy active when the first values of the next slice
 read enter it, and the table's entries travel with each value through the
@@ -496,9 +535,7 @@ strips the die could be 205.74 um high and 2:1 would fit in 84,658 um2 with
 wider side edges, but the wires that cross the cluster then overflow its
 M6 tracks (the attempts are recorded with the layout runs). Turned by 90
 degrees, a macro's M4 pins face north or south, and the router reaches none
-of them. Turned by 90 degrees, a macro's
-M4 pins face north or south, and the router reaches none of them (the
-attempts are recorded with the layout runs).
+of them (the attempts are recorded with the layout runs).
 
 The spine is arranged by data flow. From west to east it holds the link
 registers and queues within 40 um of the west edge, the command sequencer, the
@@ -555,28 +592,71 @@ top of release 1.1. The frozen RTL and the layout scripts are kept as they are,
 so the layouts of release 1.1 still rebuild from them. The changes to the RTL,
 the reference model and the testbench are patches that are applied to a copy.
 
-The change adds 44 registers, listed below by clock. Each is a scan flip-flop
+The change adds 44 registers, listed below with ``c`` = 0 to 7 for the
+channels and ``l`` = 0 to 3 for the scaler's lanes. Each is a scan flip-flop
 on an existing clock gate of its domain and is stitched into a chain of its
 own clock.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 38 30 20
+   :widths: 38 8 12 27 15
 
-   * - Clock
-     - Registers
-     - Clock gates
+   * - Register
+     - Bits
+     - Clock
+     - Clock gate
      - Scan chain
-   * - ``ring_clk``
-     - Working ``relu`` (8), source ``relu`` (8)
-     - The working table's eight shift and zero point gates, the source gate
-     - Top chain 15
-   * - ``clk``
-     - Shadow ``relu`` (8), active ``relu`` (8), ``relu_s1`` to ``relu_s3``
-       (4 each)
-     - Shadow, table, stage 1, stage 2 and stage 3 gates
-     - A top chain near the scaler
+   * - ``u_ring_node.g_working[c].relu``
+     - 8
+     - ``ring_clk``
+     - Shift and zero point gate of channel ``c``
+     - 15
+   * - ``u_ring_node.source_relu[c]``
+     - 8
+     - ``ring_clk``
+     - Source gate
+     - 15
+   * - ``u_ring_node.shadow_relu[c]``
+     - 8
+     - ``clk``
+     - Shadow gate
+     - 5
+   * - ``u_scaler.active_relu[c]``
+     - 8
+     - ``clk``
+     - Table gate
+     - 5
+   * - ``u_scaler.relu_s1[l]``
+     - 4
+     - ``clk``
+     - Stage 1 gate
+     - 5
+   * - ``u_scaler.relu_s2[l]``
+     - 4
+     - ``clk``
+     - Stage 2 gate
+     - 5
+   * - ``u_scaler.relu_s3[l]``
+     - 4
+     - ``clk``
+     - Stage 3 gate
+     - 5
 
-The added cells are placed on free sites near their loads, and no cell of the
-release 1.1 layout is moved. Only the nets that the change touches are routed
-again. The ports, the outline and the tile are unchanged.
+Chain 15 grows from 562 to 578 flip-flops and chain 5 from 2,677 to 2,705.
+Chain 14 stays the longest at 4,173, so the shift time per pattern is
+unchanged.
+
+The ECO adds 155 gates and 4 hold buffers. The added cells are placed on free
+sites near their loads, and no cell of the release 1.1 layout is moved. The
+hold buffers stand in front of the new registers' inputs, which are held to
+the flow's ECO hold target of 13 ps at FF on placement estimates. Only the
+nets that the change touches are routed again. The ports, the outline and the
+tile are unchanged.
+
+The crossing set-up of the ECO's sign-off lists the source ``relu`` bits with
+the held source table as one qualified crossing (section 6).
+
+The ECO's netlist is proved equivalent to a new synthesis of the patched RTL
+and is also compared with the patched RTL itself, with ``scan_en`` held at 0.
+Neither comparison covers the scan connections, which the scan shift
+simulation through every chain checks.
