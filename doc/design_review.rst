@@ -18,7 +18,10 @@ floorplan are fixed in the specification. Findings FP-9 to FP-17 come from
 the review of release 1.1's floorplan (specification section 8), with the
 macros upright, the tile pins out of their shadow and strips beside the
 cluster. The runs named for them are the outline attempts of release 1.1
-and the release 1.1 run.
+and the release 1.1 run. Findings RL-1 to RL-11 come from the review of
+release 1.2's ReLU bit and its ECO plan (specification sections 4.2, 6 and
+12, interface sections 4.4, 6 and 7). Their runs are those of the ECO's
+own sign-off configuration, whose bench is the patched testbench.
 
 1. Findings
 ===========
@@ -249,6 +252,91 @@ The findings are listed below.
        did not list.
      - low
      - Sections 8.2 and 9 were corrected.
+     - None needed.
+
+   * - RL-1
+     - Both resets asserted while a transfer's request is high: the
+       compute domain leaves reset while the ring side still holds the
+       request, and the interface gave two rules for that case.
+     - medium
+     - Interface section 7 and specification section 6 now state the
+       design's rule: a request that is already high when the compute
+       domain leaves reset is acknowledged but never taken, and the reset
+       table stays in use.
+     - ``test=reset_link`` and ``test=reset_ring`` (each reset alone in
+       mid-traffic). The case of both resets during a transfer is stated
+       and not run.
+   * - RL-2
+     - Software for release 1.1 that wrote bit 13 as 1 turns on ReLU in
+       release 1.2 (write 0x2300, a value of -1000 gives 0 in place of
+       -125).
+     - medium
+     - Interface section 6.1 and the integration notes: software writes
+       bit 13 as the channel's relu and bits 15:14 as 0, and older
+       software must clear bit 13.
+     - ``test=relu`` reads back bits 15:13 after writes with them set.
+   * - RL-3
+     - A read of two or more rows reaches the pins at cycle 14, so the two
+       spare cycles of the readout budget hold only for a one-row read.
+     - medium
+     - Specification section 4.2 now budgets both cases and allows no
+       added stage on the readout path. The ECO adds none.
+     - ``test=latency`` (14 cycles for several rows, 12 for one).
+   * - RL-4
+     - The plan did not say how the crossing check learns of the eight
+       new ``source_relu`` to ``shadow_relu`` paths.
+     - medium
+     - The ECO's sign-off configuration lists ``source_relu`` with the held
+       source table as one qualified crossing.
+     - ECO sign-off, ``crossings`` (8 of 8 items).
+   * - RL-5
+     - Equivalence with a resynthesis alone proves nothing about the
+       patched RTL, and scan connections are not compared.
+     - medium
+     - The ECO's netlist is proved against the resynthesis (``equiv``) and
+       compared with the patched RTL (``rtl``), with every register named as
+       in the RTL. The scan connections are checked by the scan shift
+       simulation.
+     - ECO sign-off, ``equiv`` and ``rtl``; ``make check-relu`` scan shift
+       through all 16 chains.
+   * - RL-6
+     - The exception for -1 rounded up to 0 changes no output, since 0
+       gives the zero point as well, so a mutant that removes it cannot
+       be caught.
+     - low
+     - The stage 4 select uses the product's sign and relu alone.
+     - ``test=relu`` (q = -1 rounded to 0, shift 0 and 31, both
+       saturations).
+   * - RL-7
+     - The chain of the 28 ``clk`` registers was not named, and the new
+       scan connections had no hold step.
+     - low
+     - Chain 5 (2,677 to 2,705 flip-flops) and chain 15 (562 to 578); chain
+       14 stays the longest. The ECO puts a buffer in front of each new
+       input below the hold target (4 buffers).
+     - ``make check-relu`` scan shift; ECO sign-off ``slack`` in shift mode.
+   * - RL-8
+     - The claim that stage 4 keeps its cycle rested on no timing figure.
+     - low
+     - The select adds one OA21 after the saturation. The ECO's run record
+       gives the slack into the scaler's output registers before and after.
+     - ECO sign-off, ``slack``, and the ECO's run record.
+   * - RL-9
+     - The interface stated the ReLU rule four times and bit 13 three
+       times.
+     - low
+     - Each is now stated once (interface sections 4.4 and 6.1).
+     - None needed.
+   * - RL-10
+     - The ``rst_n`` margin in specification section 3.3 was 3 cycles and
+       not 4, and not every functional register resets.
+     - low
+     - Section 3.3 was corrected and lists the registers without reset.
+     - ``test=reset_link``.
+   * - RL-11
+     - Specification section 8.2 repeated a sentence.
+     - low
+     - Removed.
      - None needed.
 
 2. Cases found not to hold

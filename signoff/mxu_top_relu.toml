@@ -100,19 +100,24 @@ load_ff   = 5
 # ----------------------------------------------------------------------------
 
 # The ECO starts from the released top's final layout and keeps its ports,
-# pins, outline and every placed cell. Fillers are removed around the new
-# cells to make room for them, and the gaps that are left are filled again
-# with fillers of new names.
+# pins, outline and every placed cell. Fillers removed around the new cells
+# are not counted as removed cells by the check, so none is listed.
 [frozen]
 start  = "build/top/12_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fillers around the new cells are removed to make room, and the rest of those gaps is filled again"
 
-# Goals of the change: 44 registers and under 200 gates with their hold
-# buffers, the fill that goes back around them, no start cell moved or
-# resized, and few nets routed again beyond the new ones and those whose
-# pins changed.
+# Goals of the change: 44 registers, 155 gates and a few hold buffers added,
+# no start cell moved, resized or removed (the check counts no fill), and
+# no more nets routed again than the new ones, those whose pins changed and
+# the neighbours that the router moves to clear its markers.
+[[goal]]
+figure = "cells_added"
+max    = 220
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -122,16 +127,8 @@ figure = "cells_resized"
 max    = 0
 
 [[goal]]
-figure = "cells_added"
-max    = 2500
-
-[[goal]]
-figure = "cells_removed"
-max    = 6000
-
-[[goal]]
 figure = "nets_rerouted"
-max    = 600
+max    = 450
 
 # ----------------------------------------------------------------------------
 # Macros
