@@ -281,3 +281,12 @@ Area is the die area. The record of each run gives its cause and details.
      - 868
      - 0
      - 85,372
+   * - top
+     - ReLU ECO on release 1.1's routed top, layout sign-off, eco_relu.rst
+     - ECO, GDS, sign-off without bench checks
+     - 18.6
+     - 0
+     - 8.9
+     - incremental, 0 markers after detailed routing
+     - 0
+     - 85,372

@@ -1,0 +1,129 @@
+.. ==========================================================================
+.. eco_relu.rst
+.. ECO of release 1.2: per-channel ReLU on the routed top
+.. ==========================================================================
+
+====================================
+ECO of release 1.2: per-channel ReLU
+====================================
+
+1. Change and method
+====================
+
+Release 1.2 adds the ``relu`` bit of each channel (specification sections
+4.2, 6 and 12). The frozen RTL and layout scripts stay as they are. The RTL,
+model and testbench changes are patches in ``eco/`` that ``make relu-src``
+applies to a copy, and ``make eco-relu`` edits release 1.1's final top
+database with ``flow/eco/relu_eco.tcl``, in one session of the router:
+
+1. 44 scan flip-flops and 155 gates are created by query and joined to the
+   nets of the registers that they read. Every register of the top has only
+   an inverted output, so each value is taken from a QN net or a buffered
+   copy of the polarity that the gate needs.
+2. Each new cell starts at the mean place of its neighbours, the fillers
+   within 1.5 um and two rows of it are removed, and the new cells are
+   legalized with every other cell locked.
+3. The 16 ``ring_clk`` registers are stitched into chain 15 and the 28
+   ``clk`` registers into chain 5, each group ahead of the nearest register
+   of its clock whose scan input comes straight from another register.
+4. Inputs of the new registers below the ECO hold target (13 ps at FF, on
+   placement estimates) get a buffer: 4 buffers.
+5. Fill goes back into the gaps, the 203 new nets and 165 nets whose pins
+   changed lose their wires, and global and detailed routing run
+   incrementally. Detailed routing cleared its 158 first markers in one
+   pass and ended with 0 violations.
+
+The top's final stage script then writes the ECO's database, DEF, netlist
+and parasitics into ``build/eco_relu``.
+
+2. Review changes before layout
+===============================
+
+The review of the change (design review RL-1 to RL-11) showed that the
+exception for a quotient of -1 rounded up to 0 changes no output, because a
+rounded quotient of 0 gives the zero point as well. The patch's stage 4
+select therefore uses the product's sign alone, and the ECO needs 4 gates
+fewer in each lane than the first version, which had 215 new cells.
+
+The first sign-off netlist read failed: each new gate's output net had the
+gate's own name, which Verilog does not allow, so the nets now end in
+``_y``. The first layout sign-off (``build/signoff_relu_layout2``) also
+showed that the frozen check counts no fill, so the configuration's
+``except`` entry for fillers matched nothing and failed. It was removed and
+the goals were tightened to the measured change.
+
+3. Results
+==========
+
+The figures before are those of release 1.1's release run and sign-off
+record. The figures after come from the layout sign-off run of the ECO
+(frozen, equivalence, RTL comparison, structure, crossings, placement, grid,
+routing, LVS, timing, goals; ``build/signoff_relu_layout2``), from
+``make check-relu`` on the same layout, and from the project's timing of
+the final databases without derate (flow estimate column).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.1
+     - ECO
+   * - Setup slack, sign-off, SS
+     - +19.9 ps
+     - +18.6 ps
+   * - Hold slack, sign-off, FF (func and shift)
+     - +8.9 ps
+     - +8.9 ps
+   * - Flat timing func SS setup, FF hold
+     - +18.1 ps, +10.1 ps
+     - +18.1 ps, +10.1 ps
+   * - Flat timing shift SS setup
+     - +749.9 ps
+     - +749.6 ps
+   * - Slack into the scaler's output registers, SS, flow
+     - +137.2 ps
+     - +95.4 ps
+   * - Slack into stage 1 (scale), SS, flow
+     - +129.2 ps
+     - +68.4 ps
+   * - Top cells placed (without fill and taps)
+     - 40,592
+     - 40,795
+   * - Cells added, removed, moved, resized
+     -
+     - 203, 0, 0, 0
+   * - Nets routed again
+     -
+     - 427
+   * - Chains 5 and 15
+     - 2,677 and 562
+     - 2,705 and 578
+   * - SLVT share
+     - 12.27%
+     - 12.21%
+   * - Clock, farthest register from the mean, SS and FF
+     - 20.2 ps, 15.3 ps
+     - 20.1 ps, 15.3 ps
+   * - Synthesized cells of the top
+     - 25,012
+     - 25,090
+
+The scaler's slack fell because the stage 1 select loads the channel,
+valid and first registers of the gather and the shadow pending flag, and the
+stage 4 select adds an OA21 after the saturation. Both stay far from the
+top's worst paths, which are the link inputs. The 427 rerouted nets are the
+368 new or touched nets and the neighbours that the router moved to clear
+its markers.
+
+4. Not yet run
+==============
+
+DRC of the ECO's GDS passed on its own (``build/signoff_relu_drc``, 176 of
+880 windows). At the time of this record the bench, gate-level,
+coverage, mutant, power and IR checks on the patched testbench had not
+passed. The first run of the patched bench (``build/signoff_relu_bench1``)
+failed in ``test=relu``: after a link reset that cut a commit, the design
+scaled with a programmed table where the reference model allowed only the
+reset table. The design's transfer logic is that of release 1.1, so the
+bench's expectation for that reset race is under study.
