@@ -63,6 +63,10 @@ the die is 216.54 um high, and the area limit of 85,600 um2 then allows
 
 ## Status
 
+Release 1.2, per-channel ReLU applied as an ECO on release 1.1's routed top,
+is in progress and not yet declared. What has landed and what stays open for
+it is listed under Release 1.2 below. The declared release is release 1.1.
+
 Release 1.1 is commit `b097630`. From a fresh clone of it, `make signoff`
 rebuilt both levels and gave `SIGNOFF PASS mxu_tile: 27 passed` and, DRC included,
 `SIGNOFF PASS mxu_top: 29 passed`, with every own check passing, in 89 minutes at
@@ -148,6 +152,51 @@ What is closed:
   one fresh clone of each release commit (runs/release.rst,
   runs/release_1_1.rst).
 
+## Release 1.2 (in progress)
+
+Release 1.2 adds one bit, `relu`, to each channel of the scaler's table, in
+bit 13 of the ring's shift and zero point field: with it set, a value whose
+rounded quotient is negative gives the channel's zero point
+(doc/interface.rst, sections 4.4 and 6.1). Ports, latency, throughput and
+the tile do not change. The frozen RTL and layout scripts stay as they are,
+and `make` still rebuilds release 1.1's layouts from them. The RTL, model
+and bench changes are patches in `eco/`, applied to a copy by `make
+relu-src`, and `make eco-relu` applies the change to the top's final
+database with `flow/eco/relu_eco.tcl` (specification section 12,
+runs/eco_relu.rst):
+
+- 44 scan flip-flops on the existing gated clocks of their domain, 16 in
+  chain 15 and 28 in chain 5, and 155 gates and 4 hold buffers, placed into
+  free sites with every other cell locked; 203 cells added, none moved,
+  removed or resized; 427 nets routed again, with 0 markers.
+- Its own sign-off configuration, `signoff/mxu_top_relu.toml`, with the
+  locked limits, a frozen table (ports, pins, pin order, outline,
+  placement, from release 1.1's final DEF) and goals on the change.
+- Review of the change and the plan: findings RL-1 to RL-11 in
+  doc/design_review.rst.
+
+The ECO's figures so far come from runs in the build folder at commit
+`c82fb34`, not from a release run:
+
+| Figure | Release 1.1 | ECO | Run |
+|---|---|---|---|
+| Setup slack, SS | +19.9 ps | +18.6 ps | ECO sign-off, `slack` |
+| Hold slack, FF | +8.9 ps | +8.9 ps | ECO sign-off, `slack` |
+| Flat timing, func SS setup and FF hold | +18.1 ps, +10.1 ps | +18.1 ps, +10.1 ps | `make check-relu` |
+| Top cells placed | 40,592 | 40,795 | final stage report |
+| Sustained MACs per cycle, row latency | 127.57, 14 | 127.57, 14 | ECO sign-off, bench |
+| SLVT share of the top | 12.27% | 12.21% | `make check-relu` |
+| Clock, farthest register from the mean, SS and FF | 20.2 ps, 15.3 ps | 20.1 ps, 15.3 ps | `make check-relu` |
+
+Open for release 1.2:
+
+- The release run: `make signoff` and `make handoff check-handoff` from a
+  fresh clone beside a copy of the locked files, so that the lock check is
+  counted, has not been run. The sign-off record (`runs/signoff.csv`) has no
+  row of the ECO yet.
+- The whole sign-off of the ECO in the build folder is listed in
+  runs/eco_relu.rst with its verdict.
+
 ## Release 1.1
 
 Release 1.1 is commit `b097630`, built and signed off by the release run of
@@ -186,13 +235,14 @@ The test command, which CI runs on every landing, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage checks
-at both levels, the tile's flow through placement with its placement,
+at both levels, the lock, design and bench checks of the ECO on its patched
+copy, the tile's flow through placement with its placement,
 floorplan and scan checks, the equivalence of the placed tile with its RTL,
 the early sign-off of both levels, and the top's floorplan check.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the
-sign-off command on the tile and then on the top, and runs the project's own
-checks: scan shift through every chain, the four-state reset check, flat
+`make signoff` rebuilds every level from a clean checkout to GDS, the ECO
+included, runs the sign-off command on the tile, the top and the ECO, and
+runs the project's own checks on each layout: scan shift through every chain, the four-state reset check, flat
 timing across the hierarchy, SLVT share, utilization, channel widths, clock
 skew and insertion delay.
 
@@ -203,7 +253,8 @@ skew and insertion delay.
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/`, `tb/` | Reference model and self-checking testbench |
 | `constraints/` | SDC of each level and mode |
-| `flow/` | Layout stages of the tile and the top, and shared scan scripts |
+| `flow/` | Layout stages of the tile and the top, the ECO, and shared scan scripts |
+| `eco/` | Patches of the RTL, model and bench for the ECO of release 1.2 |
 | `tools/` | Tool command lines, layout hooks, the synthesis script and the tool notes |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `designs/` | Design descriptions read by the sign-off command |
