@@ -194,8 +194,13 @@ Open for release 1.2:
   fresh clone beside a copy of the locked files, so that the lock check is
   counted, has not been run. The sign-off record (`runs/signoff.csv`) has no
   row of the ECO yet.
-- The whole sign-off of the ECO in the build folder is listed in
-  runs/eco_relu.rst with its verdict.
+- The whole sign-off of the ECO in the build folder (runs/eco_relu.rst,
+  section 4) gave `SIGNOFF FAIL mxu_top_relu: 29 passed; failed: levels,
+  record`. Every check of the design and its layout passed, DRC included;
+  `levels` read the tile's whole run in that folder, an earlier one that
+  failed only on its record, and `record` found no row of the ECO. The
+  release run closes both by signing off the tile afresh and recording
+  with `--record`. `make check-relu` passed on the same layout.
 
 ## Release 1.1
 
