@@ -87,7 +87,8 @@ ci-top-signoff:
 .PHONY: ci-relu-signoff
 ci-relu-signoff:
 	$(call ci_step,relu-signoff,$(MAKE) --no-print-directory relu-src && \
-	  signoff run signoff/mxu_top_relu.toml --only lock,design,bench -j $(THREADS) --out build/ci_relu_signoff)
+	  signoff run signoff/mxu_top_relu.toml --only lock$(comma)design$(comma)bench -j $(THREADS) \
+	  --out build/ci_relu_signoff)
 
 # ============================================================================
 # Tile to placement
