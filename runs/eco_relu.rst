@@ -154,3 +154,13 @@ off the tile afresh and records with ``--record``.
 SLVT share, clock skew and insertion delay at SS and FF, flat timing in
 both modes at SS and FF, scan shift through all 16 chains (42,257 flops)
 and the four-state reset check with 8 credits granted.
+
+5. Hand-off of the ECO's top
+============================
+
+``make handoff check-handoff`` in the same build folder, at commit
+``5432d7b``, built the hand-off with the ECO's top in place of release
+1.1's (30 files in the manifest) and read it back: 22 reports end in
+``CHECK PASS``, and ``check-handoff: PASS``. The constraints of both modes
+at each corner, read without the sign-off command's helper, lie within
+2.6 ps of the ECO's sign-off (tolerance 5 ps).

@@ -200,7 +200,9 @@ Open for release 1.2:
   `levels` read the tile's whole run in that folder, an earlier one that
   failed only on its record, and `record` found no row of the ECO. The
   release run closes both by signing off the tile afresh and recording
-  with `--record`. `make check-relu` passed on the same layout.
+  with `--record`. `make check-relu` passed on the same layout, and `make
+  handoff check-handoff`, which now delivers the ECO's top, passed
+  (runs/eco_relu.rst, section 5).
 
 ## Release 1.1
 
