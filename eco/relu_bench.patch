@@ -1,6 +1,6 @@
 --- a/tb/mxu_top_tb.sv
 +++ b/tb/mxu_top_tb.sv
-@@ -1980,6 +1980,260 @@
+@@ -1980,6 +1980,266 @@
    endtask
  
    // ==========================================================================
@@ -193,7 +193,11 @@
 +        continue;
 +
 +      returned_before = commit_returned_count;
-+      commits = kind == RELU_TOGGLE ? 4 : random_range(0, 1);
++      case (kind)
++        RELU_TOGGLE:     commits = 4;
++        RELU_RING_RESET: commits = 1;
++        default:         commits = random_range(0, 1);
++      endcase
 +      running = 1'b1;
 +      fork
 +        relu_readout_stream(running);
@@ -208,11 +212,13 @@
 +            wait (commit_held);
 +
 +            // rst_n falls at least a ring cycle after the commit arrives,
-+            // because one that arrives later may still be taken after the reset.
-+            if (kind == RELU_TOGGLE)
-+              wait (!commit_held);
-+            else
-+              repeat (random_range(2, 6)) @(posedge ring_clk);
++            // because one that arrives later may still be taken after the
++            // reset. ring_rst_n may fall as the commit arrives.
++            case (kind)
++              RELU_TOGGLE:     wait (!commit_held);
++              RELU_LINK_RESET: repeat (random_range(2, 6)) @(posedge ring_clk);
++              default:         repeat (random_range(0, 6)) @(posedge ring_clk);
++            endcase
 +          end
 +          case (kind)
 +            RELU_LINK_RESET: begin
@@ -261,7 +267,7 @@
    // Main
    // ==========================================================================
  
-@@ -2024,6 +2278,7 @@
+@@ -2024,6 +2284,7 @@
        "reset_link": test_reset_link();
        "reset_ring": test_reset_ring();
        "ring_table": test_ring_table();
