@@ -329,8 +329,11 @@ equiv-tile-placed: $(TILE_DIR)/7_detail.odb
 # Tile sign-off
 # ============================================================================
 
+# SIGNOFF_FLAGS passes options to every whole run, such as --record for the
+# release run that renews runs/signoff.csv.
 SIGNOFF_TIMEOUT ?= 3600
-signoff_tile = timeout $(SIGNOFF_TIMEOUT) signoff run signoff/mxu_tile.toml -j $(THREADS)
+SIGNOFF_FLAGS   ?=
+signoff_tile = timeout $(SIGNOFF_TIMEOUT) signoff run signoff/mxu_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-tile-validate signoff-tile-design signoff-tile-bench signoff-tile-early
 signoff-tile-validate:

@@ -142,7 +142,7 @@ check-relu-floorplan: $(RELU_FINAL).odb
 # Sign-off of the ECO
 # ============================================================================
 
-signoff_relu = timeout $(TOP_SIGNOFF_TIMEOUT) signoff run signoff/mxu_top_relu.toml -j $(THREADS)
+signoff_relu = timeout $(TOP_SIGNOFF_TIMEOUT) signoff run signoff/mxu_top_relu.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-relu signoff-relu-nodrc signoff-relu-drc signoff-relu-bench
 signoff-relu: $(RELU_GDS) $(RELU_NETLIST) relu-src

@@ -323,7 +323,7 @@ TOP_SIGNOFF_CHECKS = lock design bench coverage mutants gatesim size equiv rtl s
                      placement macros grid routing antenna power ir lvs corners parasitics slack clocks \
                      electrical sdc constrained exceptions rebuilt levels goals faults record
 TOP_SIGNOFF_TIMEOUT ?= 7200
-signoff_top = timeout $(TOP_SIGNOFF_TIMEOUT) signoff run signoff/mxu_top.toml -j $(THREADS)
+signoff_top = timeout $(TOP_SIGNOFF_TIMEOUT) signoff run signoff/mxu_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-top signoff-top-nodrc signoff-top-drc signoff-top-timing
 signoff-top: $(TOP_GDS)
