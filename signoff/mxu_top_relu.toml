@@ -131,6 +131,69 @@ figure = "nets_rerouted"
 max    = 450
 
 # ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Deliberate faults of the ReLU change in the patched scaler and ring node,
+# each planted in the patched copy by make relu-fault; the bench must fail on
+# each. The patch's first line says what it breaks.
+
+[[fault]]
+name  = "relu_active_no_reset"
+build = "make relu-fault FAULT=eco/faults/relu_active_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+name  = "relu_active_on_take"
+build = "make relu-fault FAULT=eco/faults/relu_active_on_take.patch"
+fails = "bench"
+
+[[fault]]
+name  = "relu_bit14"
+build = "make relu-fault FAULT=eco/faults/relu_bit14.patch"
+fails = "bench"
+
+[[fault]]
+name  = "relu_ignored"
+build = "make relu-fault FAULT=eco/faults/relu_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name  = "relu_lane_index"
+build = "make relu-fault FAULT=eco/faults/relu_lane_index.patch"
+fails = "bench"
+
+[[fault]]
+name  = "relu_no_read_back"
+build = "make relu-fault FAULT=eco/faults/relu_no_read_back.patch"
+fails = "bench"
+
+[[fault]]
+name  = "relu_quotient_sign"
+build = "make relu-fault FAULT=eco/faults/relu_quotient_sign.patch"
+fails = "bench"
+
+[[fault]]
+name  = "relu_stage3_from_stage1"
+build = "make relu-fault FAULT=eco/faults/relu_stage3_from_stage1.patch"
+fails = "bench"
+
+[[fault]]
+name  = "relu_sum_sign"
+build = "make relu-fault FAULT=eco/faults/relu_sum_sign.patch"
+fails = "bench"
+
+[[fault]]
+name  = "relu_working_no_reset"
+build = "make relu-fault FAULT=eco/faults/relu_working_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+name  = "relu_zero_result"
+build = "make relu-fault FAULT=eco/faults/relu_zero_result.patch"
+fails = "bench"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

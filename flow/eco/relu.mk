@@ -31,6 +31,16 @@ $(RELU_FILES): $(RELU_SRC)/patched ;
 .PHONY: relu-src
 relu-src: $(RELU_SRC)/patched
 
+# One deliberate fault of eco/faults/, planted in the patched copy for the
+# sign-off's check of faults: make relu-fault FAULT=eco/faults/NAME.patch.
+# The copy's input hash is removed, so that the next relu-src lays a clean
+# copy again.
+.PHONY: relu-fault
+relu-fault: $(RELU_SRC)/patched
+	@test -f "$(FAULT)" || { echo "relu-fault: FAULT names no patch"; exit 1; }
+	patch -d $(RELU_SRC) -p1 --no-backup-if-mismatch < $(FAULT)
+	rm -f $(RELU_SRC)/inputs.hash $(RELU_SRC)/patched
+
 # ============================================================================
 # Synthesis of the patched RTL
 # ============================================================================
