@@ -166,3 +166,8 @@ signoff-relu-drc: $(RELU_GDS)
 
 signoff-relu-bench: relu-src
 	$(signoff_relu) --only lock,design,bench --out build/signoff_relu_bench
+
+# Floorplan picture of the ECO's top for the README, drawn as the top's.
+runs/top_layout_relu.png: $(RELU_FINAL).def scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py $< $@ \
+	  $(CELL_LEFS) $(SRAM_LEFS) $(TOP_TILE_LEF) > $(RELU_BUILD)/logs/picture_runs.log 2>&1
