@@ -152,7 +152,12 @@ check-relu-floorplan: $(RELU_FINAL).odb
 # Sign-off of the ECO
 # ============================================================================
 
-signoff_relu = timeout $(TOP_SIGNOFF_TIMEOUT) signoff run signoff/mxu_top_relu.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+# Each deliberate fault compiles the bench in a job of its own, at about
+# 5 GB a compile, so the ECO's sign-off takes at most 6 jobs: at THREADS=10
+# the fault check's compiles exhausted the 47 GB of memory and the kernel
+# stopped the run.
+RELU_SIGNOFF_JOBS = $(shell n=$(THREADS); echo $$(( n < 6 ? n : 6 )))
+signoff_relu = timeout $(TOP_SIGNOFF_TIMEOUT) signoff run signoff/mxu_top_relu.toml -j $(RELU_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-relu signoff-relu-nodrc signoff-relu-drc signoff-relu-bench
 signoff-relu: $(RELU_GDS) $(RELU_NETLIST) relu-src
