@@ -146,9 +146,9 @@ equivalent mutant of the load lane), frozen 5 of 5, goals 8 of 8, DRC on
 176 of 880 windows, LVS, setup +18.6 ps at SS and hold +8.9 ps at FF, power
 91.1 mW (75.1 mW of it the macros, estimates) and IR drop 1.14%. The two
 failures are records: the tile's whole run in this build folder is an
-earlier one that failed only on its own record, and the ECO has no row in
-the sign-off record yet. Both are closed by the release run, which signs
-off the tile afresh and records with ``--record``.
+earlier one that failed only on its own record, and the ECO had no row in
+the sign-off record yet. The release run (runs/release_1_2.rst) signed the
+tile off afresh and recorded with ``--record``, which closed both.
 
 ``make check-relu`` passed on the same layout: floorplan and channel checks,
 SLVT share, clock skew and insertion delay at SS and FF, flat timing in
@@ -164,3 +164,67 @@ and the four-state reset check with 8 credits granted.
 ``CHECK PASS``, and ``check-handoff: PASS``. The constraints of both modes
 at each corner, read without the sign-off command's helper, lie within
 2.6 ps of the ECO's sign-off (tolerance 5 ps).
+
+6. Bench changes and deliberate faults
+======================================
+
+At commit ``25c75b1`` the ring-reset case of ``test=relu`` always sends one
+commit and lets ``ring_rst_n`` fall anywhere from the commit's arrival at
+the node to six ring cycles after it, so that a ring reset in the node's
+sampling window of a commit is run as well; the link-reset case keeps its
+two to six cycles. The patched bench passed its 16 runs in the sign-off's
+``bench`` check (``build/sig_relu_faults``, 376 s).
+
+The sign-off command's mutants cover every module, the patched scaler and
+ring node among them. The faults of the change itself are eleven patches in
+``eco/faults/``, each a plausible slip in the scaler or the ring node of the
+patched copy, planted by ``make relu-fault`` and listed in the ECO's
+sign-off configuration as faults that the bench must catch. In the same run
+(``signoff run signoff/mxu_top_relu.toml --only bench,faults -j 8`` at
+commit ``a1ec717``), ``PASS faults 11 of 11 items passed, 1468 s``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Failing runs
+   * - relu ignored
+     - ``test=relu``, ``test=ring_table``
+   * - sign taken from the ten kept quotient bits
+     - ``test=relu``, ``test=ring_table``
+   * - sign taken from q plus the zero point
+     - ``test=relu``, ``test=ring_table``
+   * - relu from the active table when the shadow is taken
+     - ``test=relu``, ``test=ring_table``
+   * - active relu not reset by ``rst_n``
+     - ``test=relu``
+   * - working relu not reset by ``ring_rst_n``
+     - ``test=relu``
+   * - stage 3 fed from stage 1
+     - ``test=relu``, ``test=ring_table``
+   * - 0 given in place of the zero point
+     - ``test=relu``, ``test=ring_table``
+   * - relu indexed by lane instead of channel
+     - ``test=relu``, ``test=ring_table``
+   * - bit 13 not read back
+     - ``test=relu``, ``test=ring_table``
+   * - bit 14 stored in place of bit 13
+     - ``test=relu``, ``test=ring_table``
+
+Two further faults were written and not listed, because by reasoning no
+input can show them; no proof was run:
+
+- The shadow's relu not reset by ``rst_n``: the pending flag is cleared by
+  the reset, and every load rewrites the whole shadow before it can be
+  taken.
+- The shadow's relu loaded from the working table instead of the held
+  source: the ring node refuses table writes while a commit is held, so
+  the two are equal whenever the shadow loads.
+
+A gap of the frozen bench was found while these faults were written: the
+reference model records the table version of a commit when the bench
+drives the flit, not when the node samples it. A ``rst_n`` that falls
+between those two edges can make the checker reject a table that the
+design took legally. The released runs pass, but another ring phase of
+``test=reset_ring`` could meet it. The bench is locked, so this stays open.

@@ -290,3 +290,12 @@ Area is the die area. The record of each run gives its cause and details.
      - incremental, 0 markers after detailed routing
      - 0
      - 85,372
+   * - both
+     - Release run at a1ec717 with the ECO: make signoff, the ECO's sign-off again at six jobs, make handoff check-handoff, release_1_2.rst
+     - GDS, ECO, sign-off and hand-off
+     - 18.6
+     - 0
+     - 8.9
+     - incremental, 0 markers after detailed routing
+     - 0
+     - 85,372

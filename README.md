@@ -13,43 +13,48 @@ SRAMs in two banks, the credit-based core link, the command sequencer, a
 four-lane scaler that turns accumulators into INT8 results, and a register ring
 node that loads the scaler's channel table.
 
-![mxu_top floorplan](runs/top_layout.png)
+![mxu_top floorplan](runs/top_layout_relu.png)
 
-The picture shows the final top of release 1.1 (`make runs/top_layout.png`,
-drawn from the final DEF by `scripts/floorplan_picture.py`): the eight tiles
-with their pin spans, the staging macros A0, A1, B0 and B1 upright at the
-middle of the spine, the strips below and above them that carry the wires
-crossing the macros, the registers coloured by module, and the pins. Routing
-is left out.
+The picture shows the final top of release 1.2, the ECO's layout (`make
+runs/top_layout_relu.png`, drawn from the final DEF by
+`scripts/floorplan_picture.py`): the eight tiles with their pin spans, the
+staging macros A0, A1, B0 and B1 upright at the middle of the spine, the
+strips below and above them that carry the wires crossing the macros, the
+registers coloured by module, and the pins. Routing is left out. The ECO's
+203 cells lie among the scaler's and the ring node's, west of the macros.
+Release 1.1's top is drawn in runs/top_layout.png.
 
 ## Targets and results
 
 The table gives each target of the requirements against the measured result,
 with the run that measured it. The figures come from the release run of
-release 1.1, commit `b097630`: `make signoff` and `make handoff
-check-handoff` from a fresh clone (runs/release_1_1.rst), that is the tile's
-and the top's whole sign-off runs, DRC included, and the project's own checks
-on the same layouts. `runs/signoff.csv` holds the figures of the whole
-sign-off runs that recorded them on the same layouts.
+release 1.2, commit `a1ec717` (runs/release_1_2.rst): from a fresh clone
+beside a copy of the locked files, `make signoff` rebuilt the tile, release
+1.1's top and the ECO and ran their whole sign-off runs, DRC included, and
+the project's own checks on the same layouts, and `make handoff
+check-handoff` read the hand-off back. The Top column is the ECO's layout,
+which is the delivered top; release 1.1's top figures are in
+runs/release_1_1.rst. `runs/signoff.csv` holds the figures that the whole
+sign-off runs of the release run recorded.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
 | Clock `clk` | 941 ps | 941 ps | 941 ps | sign-off |
-| Setup slack, SS 0.63 V 100 C, OCV 5% | >= 0 | +55.8 ps | +19.9 ps | sign-off, `slack` |
+| Setup slack, SS 0.63 V 100 C, OCV 5% | >= 0 | +55.8 ps | +18.6 ps | sign-off, `slack` |
 | Hold slack, FF and SS | >= 0 | +10.4 ps (FF) | +8.9 ps (FF) | sign-off, `slack` |
-| Flat timing across the hierarchy, func and shift | >= 0 | | +18.1 ps setup SS, +10.1 ps hold FF | `make check-top-flat` |
+| Flat timing across the hierarchy, func and shift | >= 0 | | +18.1 ps setup SS, +10.1 ps hold FF | `make check-relu` |
 | Sustained MACs per cycle (requirement 8) | >= 126 | | 127.57 | bench `test=workload` |
 | Row readout latency | <= 14 cycles | | 14 | bench `test=latency` |
-| SLVT share of cells | <= 25% | 4.6% | 12.3% | `scripts/vt_share.py` |
+| SLVT share of cells | <= 25% | 4.6% | 12.2% | `scripts/vt_share.py` |
 | Starting utilization of the tile | 54% | 54.2% | | floorplan report |
 | Top outline | about 2:1 | | 394.3 x 216.5 um, 1.82:1 | `scripts/check_top_floorplan.tcl` |
 | Die area (locked at RTL freeze) | 5,060 um2 tile, 85,600 um2 top | 5,056 um2 | 85,372 um2 | sign-off, `goals` |
-| Channels between tiles | <= 12 um | | 11.934 um | `make check-top-channels` |
-| Clock skew, registers from the mean arrival | <= 47 ps | 5.0 ps SS, 3.7 ps FF | 20.2 ps SS, 15.3 ps FF | `make check-tile-clock`, `make check-top-clock` |
-| Static IR drop | 1.0% tile, 2.0% top | 0.31% | 1.14% VDD, 0.95% VSS | sign-off, `ir` |
+| Channels between tiles | <= 12 um | | 11.934 um | `make check-relu` |
+| Clock skew, registers from the mean arrival | <= 47 ps | 5.0 ps SS, 3.7 ps FF | 20.1 ps SS, 15.3 ps FF | `make check-tile-clock`, `make check-relu` |
+| Static IR drop | 1.0% tile, 2.0% top | 0.31% | 1.14% | sign-off, `ir` |
 | Routing layers | M1-M6 tile, M1-M7 top | M2-M6 | M2-M7, supply M8-M9 | sign-off, `routing` |
-| Cells | about 26,000 a tile, 18,000 top logic | 16,457 | 25,012 | synthesis |
-| Placed cells of the unit, final layouts | about 226,000 | 18,268 a tile | 40,592 top, 186,736 in all (201,405 with taps) | runs/top_outline_1_1.rst |
+| Cells | about 26,000 a tile, 18,000 top logic | 16,457 | 25,090 | synthesis |
+| Placed cells of the unit, final layouts | about 226,000 | 18,268 a tile | 40,795 top, 186,939 in all (201,608 with taps) | final stage reports |
 | Coverage, lines and branches | >= 90% | | 100%, 100% | sign-off, `coverage` |
 | Mutants caught, all and control | 26/30, 14/20 | 27/30, 19/20 | 30/30, 19/20 | sign-off, `mutants` |
 
@@ -63,45 +68,39 @@ the die is 216.54 um high, and the area limit of 85,600 um2 then allows
 
 ## Status
 
-Release 1.2, per-channel ReLU applied as an ECO on release 1.1's routed top,
-is in progress and not yet declared. What has landed and what stays open for
-it is listed under Release 1.2 below. The declared release is release 1.1.
+Release 1.2 is commit `a1ec717`: per-channel ReLU in the scaler, applied as
+an ECO on release 1.1's routed top (Release 1.2 below). Its release run is
+described in runs/release_1_2.rst, with the verdict lines in
+runs/release_1_2_excerpt.txt:
 
-Release 1.1 is commit `b097630`. From a fresh clone of it, `make signoff`
-rebuilt both levels and gave `SIGNOFF PASS mxu_tile: 27 passed` and, DRC included,
-`SIGNOFF PASS mxu_top: 29 passed`, with every own check passing, in 89 minutes at
-THREADS=10; `make handoff check-handoff` then built the hand-off files and
-read them back, `check-handoff: PASS`, in 14 minutes
-(runs/release_1_1.rst, verdict lines in runs/release_1_1_excerpt.txt). The
-project's own checks pass at both levels: scan shift through every chain, the
-four-state reset check, flat timing in both modes at SS and FF, SLVT share,
-utilization, channel widths, clock skew and insertion delay. Release 1.0 is
-commit `e3a902c` (runs/release.rst).
+- From a fresh clone beside a copy of the locked files, `make signoff` at
+  THREADS=10 gave `SIGNOFF PASS mxu_tile: 27 passed` and, DRC included,
+  `SIGNOFF PASS mxu_top: 29 passed` (release 1.1's top, rebuilt), with the
+  lock check counted at both, and every own check of the tile, the top and
+  the ECO passed. The final DEFs of the tile and of release 1.1's top have
+  the same SHA-256 as in release 1.1's record.
+- The ECO's whole sign-off in that run was stopped by the kernel's
+  out-of-memory killer while its fault check built ten benches at once,
+  after its other 30 checks had passed. `make signoff-relu THREADS=6
+  SIGNOFF_FLAGS=--record`, run again in the same clone, gave
+  `SIGNOFF PASS mxu_top_relu: 31 passed`, DRC and the 11 deliberate
+  faults included. Commit `32593ab` caps the ECO's sign-off at six jobs,
+  so that `make signoff` at THREADS=10 no longer runs out of memory; it has
+  not yet been run from a fresh clone.
+- `make handoff check-handoff` built the hand-off with the ECO's top and
+  read it back: `check-handoff: PASS`, and again against the ECO's second
+  sign-off run, within 2.6 ps of its timing.
 
-Changed since release 1.0:
-
-- The top's outline is 394.254 x 216.540 um, 1.82:1 (was 388.422 x
-  220.320 um, 1.76:1). The tile's pins take the west 52 um of its edge, the
-  tiles of the two east columns are turned (R180 above, MY below), and no
-  tile pin lies in front of a staging macro, so the spine no longer keeps
-  strips for wires to such pins; it keeps strips for the wires that cross
-  the macros instead. Three attempts are recorded in
-  runs/top_outline_1_1.rst, and the floorplan's review is in the design
-  review table (FP-9 to FP-17).
-- The top's estimates read the kit's extraction rules, so hold is repaired
-  on the routed clock arrivals. The scripted ECO stage removed 23 surplus
-  hold cells from the link inputs in release 1.0, and removes one now, on a
-  link input whose setup at SS is under 15 ps, after the further link hold
-  margin was raised to keep one-corner hold at FF near 10 ps.
-- The layout scripts call the layout tool's own commands through the
-  procedures of `tools/layout_hooks.tcl`.
-- The README's picture is a floorplan picture without routing.
+The commits after `a1ec717` change the ECO sign-off's job count, the
+README's picture and its make rule, and the documents and records.
 
 What stays open is listed in `signoff/pending` and in the run records.
-`signoff/pending` holds no row: the outline's row `top_aspect` was closed at
-1.82:1, within the floorplan check's band of 1.8 to 2.2, for the reason given
-above.
+`signoff/pending` holds no row.
 
+- At the release commit, `make signoff` at THREADS=10 does not pass in one
+  go on a machine with 47 GB: the ECO's fault check runs out of memory, and
+  its sign-off passed only when run again at six jobs. The cap of commit
+  `32593ab` has not been through a release run from a fresh clone.
 - The top's DRC ran on the windows that the sign-off command draws. The
   staging macros have no layout in the kit and are black boxes, so their
   power, timing and IR figures are estimates.
@@ -113,6 +112,16 @@ above.
   bench's cycle model of the queue follows the design's own engine slots,
   load lanes and holding registers. A later change to engine scheduling will
   show as a credit error until the model follows it.
+- The bench's reference model records the table version of a commit when
+  the bench drives the flit, not when the ring node samples it. A `rst_n`
+  that falls between those two edges can make the checker reject a table
+  that the design took legally; the runs pass, but another ring phase of
+  `test=reset_ring` could meet it (runs/eco_relu.rst, section 6). The bench
+  is locked.
+- Two deliberate faults of the ReLU change are equivalent by reasoning, not
+  by proof, and are not listed as faults (runs/eco_relu.rst, section 6).
+- The case of both resets during a table transfer is stated in the
+  interface and not run.
 - The hand-off parasitics are the flow's own extraction, one for all three
   corners since the kit's extraction rules hold one corner. Against the
   sign-off's extraction they give the tile's setup a few ps lower at SS
@@ -123,86 +132,81 @@ above.
   one-corner sessions.
 - The cut through the macro cluster has a thin margin: global routing ends
   with 868 tracks over, one track at many edges along the strips,
-  which detailed routing clears.
+  which detailed routing clears. The ECO adds no net across the cluster.
 
-The RTL is frozen at commit `b6bed6d`. Later RTL changes need a reason from
-a report, a review finding or a failing test.
+The RTL is frozen at commit `b6bed6d`. The ECO's RTL changes are patches
+in `eco/`; later RTL changes need a reason from a report, a review finding
+or a failing test.
 
 What is closed:
 
 - The specification (`doc/spec.rst`, `doc/interface.rst`), the design review
-  table (`doc/design_review.rst`) and the integration notes
-  (`doc/integration.rst`).
-- The RTL of both levels, the reference model and the testbench. All eleven
-  runs pass, with coverage at 100% of lines and branches and 30 of 30 mutants
-  caught.
+  table (`doc/design_review.rst`, the ECO's findings RL-1 to RL-11
+  included) and the integration notes (`doc/integration.rst`).
+- The RTL of both levels, the reference model and the testbench, and the
+  ECO's patches of them. All runs pass, with coverage at 100% of lines and
+  branches, 30 of 30 mutants caught, and 11 of 11 deliberate faults of the
+  ReLU change caught.
 - Both levels laid out to GDS with their own scripts, from synthesis through
   floorplan, scan, placement, clock tree, routing, a hold ECO at the top and
-  fill, and both signed off.
+  fill, and the ReLU ECO on the routed top, and all three signed off.
 - The tile's hand-off views (LEF abstract and SS, TT and FF Liberty), which
   the top is built from.
-- `make handoff` builds every hand-off view of both levels into
-  `build/handoff` with a manifest, and `make check-handoff` reads the top's
-  views back (pins against ports, edges and layers, each Liberty's link arcs
-  against the sign-off figures, SPEF annotation, GDS cells against the LEF
-  outlines, and each level's constraints of both modes at each corner,
-  read without the sign-off command's SDC helper, against the sign-off's
-  worst slacks and reference arrivals within 5 ps) and passes.
+- `make handoff` builds every hand-off view of the tile and of the ECO's
+  top into `build/handoff` with a manifest, and `make check-handoff` reads
+  the top's views back (pins against ports, edges and layers, each
+  Liberty's link arcs against the sign-off figures, SPEF annotation, GDS
+  cells against the LEF outlines, and each level's constraints of both
+  modes at each corner, read without the sign-off command's SDC helper,
+  against the sign-off's worst slacks and reference arrivals within 5 ps)
+  and passes.
 - The release runs of `make signoff` and `make handoff check-handoff` from
   one fresh clone of each release commit (runs/release.rst,
-  runs/release_1_1.rst).
+  runs/release_1_1.rst, runs/release_1_2.rst).
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 adds one bit, `relu`, to each channel of the scaler's table, in
-bit 13 of the ring's shift and zero point field: with it set, a value whose
-rounded quotient is negative gives the channel's zero point
-(doc/interface.rst, sections 4.4 and 6.1). Ports, latency, throughput and
-the tile do not change. The frozen RTL and layout scripts stay as they are,
-and `make` still rebuilds release 1.1's layouts from them. The RTL, model
-and bench changes are patches in `eco/`, applied to a copy by `make
-relu-src`, and `make eco-relu` applies the change to the top's final
-database with `flow/eco/relu_eco.tcl` (specification section 12,
-runs/eco_relu.rst):
+Release 1.2 is commit `a1ec717`. It adds one bit, `relu`, to each channel
+of the scaler's table, in bit 13 of the ring's shift and zero point field:
+with it set, a value whose rounded quotient is negative gives the channel's
+zero point (doc/interface.rst, sections 4.4 and 6.1). The bit resets to 0
+with the rest of the table, and bits 15:14 stay ignored.
 
-- 44 scan flip-flops on the existing gated clocks of their domain, 16 in
-  chain 15 and 28 in chain 5, and 155 gates and 4 hold buffers, placed into
-  free sites with every other cell locked; 203 cells added, none moved,
-  removed or resized; 427 nets routed again, with 0 markers.
+What the ECO changed (specification section 12, runs/eco_relu.rst):
+
+- The RTL, model and bench changes are patches in `eco/`, applied to a copy
+  by `make relu-src`; the bench adds `test=relu` and changes only the
+  expectation that bit 13 reads back as 0. Eleven deliberate faults of the
+  change are planted by the ECO's sign-off, and the bench catches each.
+- `make eco-relu` applies the change to release 1.1's final top database
+  with `flow/eco/relu_eco.tcl`: 44 scan flip-flops on the existing gated
+  clocks of their domain, 16 in chain 15 and 28 in chain 5, and 155 gates
+  and 4 hold buffers, placed into free sites with every other cell locked;
+  203 cells added, none moved, removed or resized; 427 nets routed again,
+  with 0 markers.
 - Its own sign-off configuration, `signoff/mxu_top_relu.toml`, with the
   locked limits, a frozen table (ports, pins, pin order, outline,
   placement, from release 1.1's final DEF) and goals on the change.
-- Review of the change and the plan: findings RL-1 to RL-11 in
-  doc/design_review.rst.
+- `make handoff` delivers the ECO's top, and the integration notes describe
+  the new bit for the cluster's software.
 
-The ECO's figures so far come from runs in the build folder at commit
-`c82fb34`, not from a release run:
+What it left alone: ports, pins and outline, the 14-cycle row latency,
+throughput, the table transfer's protocol, the tile, and every placed cell
+of release 1.1's top. The frozen RTL and layout scripts stay as they are,
+and `make` still rebuilds release 1.1's layouts unchanged.
 
-| Figure | Release 1.1 | ECO | Run |
+| Figure | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|
-| Setup slack, SS | +19.9 ps | +18.6 ps | ECO sign-off, `slack` |
-| Hold slack, FF | +8.9 ps | +8.9 ps | ECO sign-off, `slack` |
-| Flat timing, func SS setup and FF hold | +18.1 ps, +10.1 ps | +18.1 ps, +10.1 ps | `make check-relu` |
+| Setup slack, SS | +19.9 ps | +18.6 ps | sign-off, `slack` |
+| Hold slack, FF | +8.9 ps | +8.9 ps | sign-off, `slack` |
+| Flat timing, func SS setup and FF hold | +18.1 ps, +10.1 ps | +18.1 ps, +10.1 ps | `make check-top`, `make check-relu` |
 | Top cells placed | 40,592 | 40,795 | final stage report |
-| Sustained MACs per cycle, row latency | 127.57, 14 | 127.57, 14 | ECO sign-off, bench |
-| SLVT share of the top | 12.27% | 12.21% | `make check-relu` |
-| Clock, farthest register from the mean, SS and FF | 20.2 ps, 15.3 ps | 20.1 ps, 15.3 ps | `make check-relu` |
+| Sustained MACs per cycle, row latency | 127.57, 14 | 127.57, 14 | sign-off, bench |
+| SLVT share of the top | 12.27% | 12.21% | `make check-top`, `make check-relu` |
+| Clock, farthest register from the mean, SS and FF | 20.2 ps, 15.3 ps | 20.1 ps, 15.3 ps | `make check-top`, `make check-relu` |
+| Power on the sustained workload | 91.0 mW | 91.1 mW | sign-off, `power` |
 
-Open for release 1.2:
-
-- The release run: `make signoff` and `make handoff check-handoff` from a
-  fresh clone beside a copy of the locked files, so that the lock check is
-  counted, has not been run. The sign-off record (`runs/signoff.csv`) has no
-  row of the ECO yet.
-- The whole sign-off of the ECO in the build folder (runs/eco_relu.rst,
-  section 4) gave `SIGNOFF FAIL mxu_top_relu: 29 passed; failed: levels,
-  record`. Every check of the design and its layout passed, DRC included;
-  `levels` read the tile's whole run in that folder, an earlier one that
-  failed only on its record, and `record` found no row of the ECO. The
-  release run closes both by signing off the tile afresh and recording
-  with `--record`. `make check-relu` passed on the same layout, and `make
-  handoff check-handoff`, which now delivers the ECO's top, passed
-  (runs/eco_relu.rst, section 5).
+Open in this release: as listed under Status.
 
 ## Release 1.1
 
@@ -221,9 +225,14 @@ outline:
 - The specification, the interface, the design review table, the
   integration notes and the run records.
 
-Open in this release: the black-box staging macros, the one surviving
-control mutant, the bench's queue model, the hand-off parasitics and the
-two-corner hold margin, as listed under Status.
+Changed from release 1.0: the top's outline is 394.254 x 216.540 um, 1.82:1
+(was 388.422 x 220.320 um, 1.76:1), with the tile's pins on the west 52 um
+of its edge and strips along the macro cluster for the wires that cross it
+(runs/top_outline_1_1.rst, design review FP-9 to FP-17); the top's
+estimates read the kit's extraction rules, and its ECO stage removes one
+surplus hold cell. Open in that release: the black-box staging macros, the
+one surviving control mutant, the bench's queue model, the hand-off
+parasitics and the two-corner hold margin.
 
 ## Release 1.0
 
@@ -248,7 +257,8 @@ floorplan and scan checks, the equivalence of the placed tile with its RTL,
 the early sign-off of both levels, and the top's floorplan check.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, the ECO
-included, runs the sign-off command on the tile, the top and the ECO, and
+included, runs the sign-off command on the tile, the top and the ECO
+(`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), and
 runs the project's own checks on each layout: scan shift through every chain, the four-state reset check, flat
 timing across the hierarchy, SLVT share, utilization, channel widths, clock
 skew and insertion delay.
