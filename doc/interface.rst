@@ -150,6 +150,95 @@ Commands are executed in the order of their beats, with the exceptions that
 section 4.6 lists. The unit accepts one beat per cycle and returns one result
 per cycle at most. Its throughput targets are the specification's.
 
+3.3 Queue head and engine timing
+--------------------------------
+
+The cycle in which a beat is taken from the queue head, and with it the edge of
+its credit (section 3.1), follows from the rule below. Cycle ``k`` is the cycle
+that ends at edge ``k``. What happens in cycle ``k`` follows from the state at
+the start of the cycle and takes effect at edge ``k``. After ``rst_n`` the
+lanes, holding registers and engines are empty and no output entry is reserved.
+
+In cycle ``k`` the queue head is the oldest beat in the queue. While the queue
+is empty it is the beat sampled at edge ``k-1``, if that beat found a credit.
+It is taken in the first cycle in which its engine accepts it. The conditions
+are given below for each command kind of section 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 54 22
+
+   * - Command
+     - Taken in a cycle in which
+     - Goes to
+   * - ``NOP``, reserved opcode, illegal command (section 4.7)
+     - Always
+     - None, discarded
+   * - ``LOAD_A``
+     - The A lane holds fewer than two beats, or its oldest beat moves on in
+       that cycle
+     - A lane
+   * - ``LOAD_B``
+     - The B lane is empty, or its beat moves on in that cycle
+     - B lane
+   * - ``MAC``
+     - The MAC engine holds no waiting command, or its running command issues
+       its last product in that cycle
+     - MAC engine
+   * - ``SLICE_READ``, ``SLICE_WRITE``
+     - The slice engine holds no waiting command, or its running command makes
+       its last step in that cycle
+     - Slice engine
+
+A lane passes its beats on in order. Each bank has one A and one B holding
+register. The oldest beat of a lane moves to the holding register of its kind
+and bank in the first cycle after the edge at which it entered the lane in
+which that register is empty or makes its last write. The beat then writes the
+staging memory in consecutive cycles, two for an A beat and four for a B beat,
+and the register is empty after the last of them.
+
+The MAC and slice engines each hold a running command and one waiting command.
+A command that is taken while its engine is empty, or while the running command
+ends and none is waiting, becomes the running command at the edge that ends
+the cycle. Otherwise it becomes the waiting command, and it becomes the running
+command at the edge that ends the last product or step of the command before
+it. A running command starts in the first cycle in which its waits are met and
+then runs in consecutive cycles, unless it waits for an output entry. A MAC
+issues ``count+1`` products, one a cycle. A slice command makes two steps for
+each row and four for each column, one a cycle.
+
+The waits are given below. Each concerns only commands sent before the waiting
+one on the link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Command
+     - Earliest cycle
+   * - Load beat into bank ``b``
+     - First write in the cycle after it enters its holding register and after
+       the last product of every earlier MAC from bank ``b``
+   * - MAC from bank ``b`` into tile ``t``
+     - First product in the cycle after it becomes running, after the last
+       write of every earlier load beat into bank ``b`` and after the last step
+       of every earlier slice command on tile ``t``
+   * - Slice command on tile ``t``
+     - First step in the cycle after it becomes running, and no sooner than
+       five cycles after the last product of every earlier MAC into tile ``t``
+
+The unit also has four output entries. A slice read reserves one for each of
+its results, in the cycle of the step that begins the result. That is the first
+step of each column, and of the first row of each pair of rows. A MAC with
+``flag`` set reserves one for its completion, in the first cycle in which its
+waits are met and an entry is free. In each cycle the slice engine reserves
+only when fewer than four entries are reserved, and then the MAC engine only
+when one is still free. A step that cannot reserve waits, and so does the last
+product of a MAC that has not reserved yet. Every cycle with ``link_out_valid``
+high frees one entry, which can be reserved again in the cycle that ends at the
+edge at which the cores sample that result. How soon entries return therefore
+depends on ``link_out_credit``.
+
 4. Commands
 ===========
 
@@ -314,7 +403,8 @@ The cases are these:
      - Run concurrently, with no effect on each other
 
 A command that waits for a hazard stops only its own engine. The queue head
-waits only while its engine already holds one waiting command.
+waits only while its engine already holds one waiting command, as section 3.3
+details.
 
 4.7 Illegal commands
 --------------------
