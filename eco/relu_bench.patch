@@ -1,6 +1,6 @@
 --- a/tb/mxu_top_tb.sv
 +++ b/tb/mxu_top_tb.sv
-@@ -1980,6 +1980,266 @@
+@@ -2083,6 +2083,275 @@
    endtask
  
    // ==========================================================================
@@ -168,8 +168,10 @@
 +  // One event while reads run back to back with a ReLU table in use. A
 +  // toggle commits tables that differ in relu alone. A reset may cut a
 +  // commit of another relu mask, and the unit must then use the reset
-+  // table, and the working table once it is committed again.
-+  task automatic relu_event(relu_event_e kind, channel_t entry[8]);
++  // table, and the working table once it is committed again. A link reset
++  // with window 0 or more falls that many clk cycles after the commit flit
++  // is sent, and so can come before the node samples it.
++  task automatic relu_event(relu_event_e kind, channel_t entry[8], int window = -1);
 +    bit relu[8];
 +    bit running;
 +    int returned_before;
@@ -196,7 +198,7 @@
 +      case (kind)
 +        RELU_TOGGLE:     commits = 4;
 +        RELU_RING_RESET: commits = 1;
-+        default:         commits = random_range(0, 1);
++        default:         commits = window >= 0 ? 1 : random_range(0, 1);
 +      endcase
 +      running = 1'b1;
 +      fork
@@ -211,18 +213,21 @@
 +            ring_send(ring_flit(0, 2, 0, 0, 1'b0, commit_id));
 +            wait (commit_held);
 +
-+            // rst_n falls at least a ring cycle after the commit arrives,
-+            // because one that arrives later may still be taken after the
-+            // reset. ring_rst_n may fall as the commit arrives.
 +            case (kind)
 +              RELU_TOGGLE:     wait (!commit_held);
-+              RELU_LINK_RESET: repeat (random_range(2, 6)) @(posedge ring_clk);
++              RELU_LINK_RESET: begin
++                if (window >= 0)
++                  repeat (window) @(posedge clk);
++                else
++                  repeat (random_range(0, 6)) @(posedge ring_clk);
++              end
 +              default:         repeat (random_range(0, 6)) @(posedge ring_clk);
 +            endcase
 +          end
 +          case (kind)
 +            RELU_LINK_RESET: begin
-+              wait_cycles(random_range(0, 20));
++              if (window < 0)
++                wait_cycles(random_range(0, 20));
 +              link_reset(random_range(-4, 4));
 +            end
 +            RELU_RING_RESET: begin
@@ -261,13 +266,17 @@
 +    random_table(entry, 2, 6);
 +    for (int trial = 0; trial < 12; trial++)
 +      relu_event(relu_event_e'(trial % 3), entry);
++
++    // rst_n in each clk cycle between sending a commit and its sampling
++    for (int window = 0; window <= 4; window++)
++      relu_event(RELU_LINK_RESET, entry, window);
 +  endtask
 +
 +  // ==========================================================================
    // Main
    // ==========================================================================
  
-@@ -2024,6 +2284,7 @@
+@@ -2127,6 +2396,7 @@
        "reset_link": test_reset_link();
        "reset_ring": test_reset_ring();
        "ring_table": test_ring_table();

@@ -95,4 +95,4 @@
 +      return {2'b00, working.relu[channel], working.entry[channel].shift, working.entry[channel].zero_point};
      endfunction
  
-     // A commit flit reached the node with no commit held
+     // A commit flit was sampled by the node with no commit held. The table is
