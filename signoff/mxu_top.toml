@@ -226,3 +226,29 @@ reason = "flops are swapped for scan flops after the floorplan and the top's cha
 module = "acc_rf"
 text   = ["write_column ? column_word"]
 reason = "the tile's slice write port takes column data, but the top sends a column write only as zeros, because a data slice write of a column is an illegal command and is discarded"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Deliberate faults of the input credit return, each planted in a copy of the
+# project. The bench's credit check must fail on each. The patch's first line
+# says what it breaks.
+
+[[fault]]
+name  = "credit_early"
+patch = "faults/credit_early.patch"
+fails = "bench"
+
+[[fault]]
+name  = "credit_drop"
+patch = "faults/credit_drop.patch"
+fails = "bench"
+
+# A fault of the table transfer across the resets, which the reset cases of
+# the bench must catch.
+
+[[fault]]
+name  = "request_open_taken"
+patch = "faults/request_open_taken.patch"
+fails = "bench"
