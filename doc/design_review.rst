@@ -263,9 +263,12 @@ The findings are listed below.
        design's rule: a request that is already high when the compute
        domain leaves reset is acknowledged but never taken, and the reset
        table stays in use.
-     - ``test=reset_link`` and ``test=reset_ring`` (each reset alone in
-       mid-traffic). The case of both resets during a transfer is stated
-       and not run.
+     - ``test=reset_ring``, both resets part: both resets in each ring
+       cycle of a transfer at eleven phases of ``rst_n``, and the cases
+       with the request open as the compute domain leaves reset judged
+       against interface section 7 (release 1.3 run, see the run record of
+       release 1.3). ``test=reset_link`` and the single-reset parts of
+       ``test=reset_ring`` cover each reset alone.
    * - RL-2
      - Software for release 1.1 that wrote bit 13 as 1 turns on ReLU in
        release 1.2 (write 0x2300, a value of -1000 gives 0 in place of

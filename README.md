@@ -92,7 +92,16 @@ runs/release_1_2_excerpt.txt:
   sign-off run, within 2.6 ps of its timing.
 
 The commits after `a1ec717` change the ECO sign-off's job count, the
-README's picture and its make rule, and the documents and records.
+README's picture and its make rule, and the documents and records. Release
+1.3 then changes the bench, its model, the interface and the records, and
+leaves the design and its layouts alone: both resets run in each ring cycle
+of a table transfer (design review RL-1 included), the model orders a
+commit's table against `rst_n` where the compute domain can take it, the
+table check after a reset compares known values again, interface section
+3.3 states when the queue head is taken, and three deliberate faults of the
+top show the credit and reset checks failing (runs/release_1_3.rst). Its
+release run has not yet been made, so the figures above are still release
+1.2's.
 
 What stays open is listed in `signoff/pending` and in the run records.
 `signoff/pending` holds no row.
@@ -108,20 +117,8 @@ What stays open is listed in `signoff/pending` and in the run records.
   `read_pointer == write_pointer` at 1, which differs only in states that a
   two-entry ring never reaches (argument in runs/top_signoff.rst, section
   7), and the command's proof did not settle it.
-- The interface leaves open when a busy engine takes the next beat, so the
-  bench's cycle model of the queue follows the design's own engine slots,
-  load lanes and holding registers. A later change to engine scheduling will
-  show as a credit error until the model follows it.
-- The bench's reference model records the table version of a commit when
-  the bench drives the flit, not when the ring node samples it. A `rst_n`
-  that falls between those two edges can make the checker reject a table
-  that the design took legally; the runs pass, but another ring phase of
-  `test=reset_ring` could meet it (runs/eco_relu.rst, section 6). The bench
-  is locked.
 - Two deliberate faults of the ReLU change are equivalent by reasoning, not
   by proof, and are not listed as faults (runs/eco_relu.rst, section 6).
-- The case of both resets during a table transfer is stated in the
-  interface and not run.
 - The hand-off parasitics are the flow's own extraction, one for all three
   corners since the kit's extraction rules hold one corner. Against the
   sign-off's extraction they give the tile's setup a few ps lower at SS
