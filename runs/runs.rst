@@ -299,3 +299,12 @@ Area is the die area. The record of each run gives its cause and details.
      - incremental, 0 markers after detailed routing
      - 0
      - 85,372
+   * - both
+     - Release run at bef294f, bench changes only: make signoff in one go, make handoff check-handoff, release_1_3.rst
+     - GDS, ECO, sign-off and hand-off
+     - 18.6
+     - 0
+     - 8.9
+     - incremental, 0 markers after detailed routing
+     - 0
+     - 85,372

@@ -28,14 +28,16 @@ Release 1.1's top is drawn in runs/top_layout.png.
 
 The table gives each target of the requirements against the measured result,
 with the run that measured it. The figures come from the release run of
-release 1.2, commit `a1ec717` (runs/release_1_2.rst): from a fresh clone
-beside a copy of the locked files, `make signoff` rebuilt the tile, release
-1.1's top and the ECO and ran their whole sign-off runs, DRC included, and
-the project's own checks on the same layouts, and `make handoff
-check-handoff` read the hand-off back. The Top column is the ECO's layout,
+release 1.3, commit `bef294f` (runs/release_1_3.rst): from a fresh clone
+beside a copy of the locked files, one `make signoff` rebuilt the tile,
+release 1.1's top and the ECO and ran their whole sign-off runs, DRC
+included, and the project's own checks on the same layouts, and `make
+handoff check-handoff` read the hand-off back. The layouts are release
+1.2's, and so are the layout figures. The Top column is the ECO's layout,
 which is the delivered top; release 1.1's top figures are in
 runs/release_1_1.rst. `runs/signoff.csv` holds the figures that the whole
-sign-off runs of the release run recorded.
+sign-off runs compare against; the release run compared every one of them
+and none had moved.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
@@ -68,48 +70,35 @@ the die is 216.54 um high, and the area limit of 85,600 um2 then allows
 
 ## Status
 
-Release 1.2 is commit `a1ec717`: per-channel ReLU in the scaler, applied as
-an ECO on release 1.1's routed top (Release 1.2 below). Its release run is
-described in runs/release_1_2.rst, with the verdict lines in
-runs/release_1_2_excerpt.txt:
+Release 1.3 is commit `bef294f`. It changes the testbench, its reference
+model, the interface document and the records, and leaves the design and
+its layouts alone (Release 1.3 below). Its release run is described in
+runs/release_1_3.rst, with the verdict lines in
+runs/release_1_3_excerpt.txt:
 
-- From a fresh clone beside a copy of the locked files, `make signoff` at
-  THREADS=10 gave `SIGNOFF PASS mxu_tile: 27 passed` and, DRC included,
-  `SIGNOFF PASS mxu_top: 29 passed` (release 1.1's top, rebuilt), with the
-  lock check counted at both, and every own check of the tile, the top and
-  the ECO passed. The final DEFs of the tile and of release 1.1's top have
-  the same SHA-256 as in release 1.1's record.
-- The ECO's whole sign-off in that run was stopped by the kernel's
-  out-of-memory killer while its fault check built ten benches at once,
-  after its other 30 checks had passed. `make signoff-relu THREADS=6
-  SIGNOFF_FLAGS=--record`, run again in the same clone, gave
-  `SIGNOFF PASS mxu_top_relu: 31 passed`, DRC and the 11 deliberate
-  faults included. Commit `32593ab` caps the ECO's sign-off at six jobs,
-  so that `make signoff` at THREADS=10 no longer runs out of memory; it has
-  not yet been run from a fresh clone.
-- `make handoff check-handoff` built the hand-off with the ECO's top and
-  read it back: `check-handoff: PASS`, and again against the ECO's second
-  sign-off run, within 2.6 ps of its timing.
+- From a fresh clone beside a copy of the locked files, one `make signoff`
+  at THREADS=8 ran to the end in one go: `SIGNOFF PASS mxu_tile: 28
+  passed`, `SIGNOFF PASS mxu_top: 31 passed` and `SIGNOFF PASS
+  mxu_top_relu: 32 passed`, with the lock and record checks counted at each
+  level, and every own check of the tile, the top and the ECO passed. The
+  record check compared every figure with `runs/signoff.csv`, which was not
+  renewed, because no figure moved.
+- `make handoff check-handoff` then read the hand-off back:
+  `check-handoff: PASS`, 22 reports, the constraints within 2.6 ps of the
+  sign-off timing.
+- The final DEFs keep release 1.2's SHA-256 sums (tile `c49c351c...`,
+  release 1.1's top `57fd5e17...`, the ECO `d9b24dcd...`).
+- The run's peak memory, measured by `scripts/peak_memory.py` around `make
+  signoff`, was 41.2 GiB of 47.2 GiB, in the ECO's fault check with six
+  bench compiles. The ECO's sign-off keeps its cap of six jobs, which this
+  measurement now supports: one more compile would not fit.
 
-The commits after `a1ec717` change the ECO sign-off's job count, the
-README's picture and its make rule, and the documents and records. Release
-1.3 then changes the bench, its model, the interface and the records, and
-leaves the design and its layouts alone: both resets run in each ring cycle
-of a table transfer (design review RL-1 included), the model orders a
-commit's table against `rst_n` where the compute domain can take it, the
-table check after a reset compares known values again, interface section
-3.3 states when the queue head is taken, and three deliberate faults of the
-top show the credit and reset checks failing (runs/release_1_3.rst). Its
-release run has not yet been made, so the figures above are still release
-1.2's.
+The commits after `bef294f` change only the README, the records and a
+comment in the ECO's make file that cites the memory peak.
 
 What stays open is listed in `signoff/pending` and in the run records.
 `signoff/pending` holds no row.
 
-- At the release commit, `make signoff` at THREADS=10 does not pass in one
-  go on a machine with 47 GB: the ECO's fault check runs out of memory, and
-  its sign-off passed only when run again at six jobs. The cap of commit
-  `32593ab` has not been through a release run from a fresh clone.
 - The top's DRC ran on the windows that the sign-off command draws. The
   staging macros have no layout in the kit and are black boxes, so their
   power, timing and IR figures are estimates.
@@ -119,6 +108,15 @@ What stays open is listed in `signoff/pending` and in the run records.
   7), and the command's proof did not settle it.
 - Two deliberate faults of the ReLU change are equivalent by reasoning, not
   by proof, and are not listed as faults (runs/eco_relu.rst, section 6).
+- The rule that places a commit's table again after `rst_n`, when its
+  request rises after the reset ends, was met by 2 commits in
+  `test=reset_ring`, and the design took neither, so no run shows a table
+  that only this rule allows. The status check of the both-resets cases
+  with the request open has not been seen to fail by itself: the fault that
+  takes such a request is caught by the table checks first.
+- The ring phase of each run is fixed by its seed, so the sweeps cover each
+  `clk` and ring cycle of a transfer at one sub-cycle phase per run, and
+  the gate-level simulations repeat those phases.
 - The hand-off parasitics are the flow's own extraction, one for all three
   corners since the kit's extraction rules hold one corner. Against the
   sign-off's extraction they give the tile's setup a few ps lower at SS
@@ -137,13 +135,19 @@ or a failing test.
 
 What is closed:
 
-- The specification (`doc/spec.rst`, `doc/interface.rst`), the design review
-  table (`doc/design_review.rst`, the ECO's findings RL-1 to RL-11
-  included) and the integration notes (`doc/integration.rst`).
+- The specification (`doc/spec.rst`, `doc/interface.rst`, whose section
+  3.3 gives the cycle in which the queue head is taken and so each credit's
+  edge), the design review table (`doc/design_review.rst`, the ECO's
+  findings RL-1 to RL-11 included, RL-1 now run) and the integration notes
+  (`doc/integration.rst`).
 - The RTL of both levels, the reference model and the testbench, and the
   ECO's patches of them. All runs pass, with coverage at 100% of lines and
-  branches, 30 of 30 mutants caught, and 11 of 11 deliberate faults of the
-  ReLU change caught.
+  branches at the top, 30 of 30 mutants caught, 3 of 3 deliberate faults of
+  the top's credit and reset checks and 11 of 11 of the ReLU change caught.
+- Both resets at their minimum lengths in each ring cycle of a table
+  transfer, at 11 phases of `rst_n`, with the design review's RL-1 case
+  judged, and `rst_n` in each `clk` cycle between sending a commit and its
+  sampling, in `test=reset_ring` and in the ECO's `test=relu`.
 - Both levels laid out to GDS with their own scripts, from synthesis through
   floorplan, scan, placement, clock tree, routing, a hold ECO at the top and
   fill, and the ReLU ECO on the routed top, and all three signed off.
@@ -159,7 +163,49 @@ What is closed:
   and passes.
 - The release runs of `make signoff` and `make handoff check-handoff` from
   one fresh clone of each release commit (runs/release.rst,
-  runs/release_1_1.rst, runs/release_1_2.rst).
+  runs/release_1_1.rst, runs/release_1_2.rst, runs/release_1_3.rst), the
+  last in one go.
+
+## Release 1.3
+
+Release 1.3 is commit `bef294f`. It changes the testbench, its reference
+model, the interface document and the records, and leaves the design and
+its layouts alone: the RTL, the ECO's RTL patch, the constraints and every
+layout script are release 1.2's, and the final DEFs keep their SHA-256
+sums (runs/release_1_3.rst).
+
+- `test=reset_ring` runs both resets at their minimum lengths in each ring
+  cycle of a table transfer, from the cycle that sends the commit to the one
+  after its return, with `rst_n` falling at 11 offsets from 12 `clk` cycles
+  before `ring_rst_n` to 18 after: 110 cases, in which either domain leaves
+  reset first. After each, a beat and a ring read go out in the first cycle
+  allowed, and a new table must be committed with status 1 and used. The
+  cases with the request open as the compute domain leaves reset (design
+  review RL-1) are judged against interface section 7.
+- The table check after a reset compares known values again: before, a
+  reset after a read of the probe's tile left its values unknown to the
+  model, and most of the check was empty.
+- The model creates a commit's table version where the node samples the
+  flit, and places it again after a reset when the commit's request rises
+  after `rst_n` does. The ECO's `test=relu` now lets `rst_n` fall in each
+  `clk` cycle between sending a commit and its sampling.
+- Interface section 3.3 states when the queue head is taken by its engine,
+  and the bench's queue timing is that rule. Deliberate faults in
+  `signoff/mxu_top.toml` return a credit early, drop one, and take a request
+  that was open as the compute domain left reset; the bench catches each.
+- `scripts/peak_memory.py` measures a run's peak memory, and the release
+  run used it.
+
+| Figure | Release 1.2 | Release 1.3 | Run |
+|---|---|---|---|
+| `test=reset_ring`, simulated time | 38 us | 66 us | sign-off, bench |
+| `test=relu`, simulated time | 28 us | 37 us | ECO sign-off, bench |
+| Both-resets cases, RL-1 cases judged | 5, 0 | 110, 5 | bench `test=reset_ring` |
+| Deliberate faults of the top | none | 3 of 3 caught | sign-off, `faults` |
+| `make signoff` in one go | no (out of memory) | yes, THREADS=8 | release run |
+| CI (`.ci/run`, fresh clone, empty HOME) | 1,128 s | 1,348 s beside the release run | CI trial |
+
+Open in this release: as listed under Status.
 
 ## Release 1.2
 
@@ -269,6 +315,7 @@ skew and insertion delay.
 | `constraints/` | SDC of each level and mode |
 | `flow/` | Layout stages of the tile and the top, the ECO, and shared scan scripts |
 | `eco/` | Patches of the RTL, model and bench for the ECO of release 1.2 |
+| `faults/` | Deliberate faults of the top, planted by its sign-off |
 | `tools/` | Tool command lines, layout hooks, the synthesis script and the tool notes |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `designs/` | Design descriptions read by the sign-off command |
