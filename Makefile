@@ -364,15 +364,15 @@ signoff-tile-layout: tile
 # ============================================================================
 
 -include flow/top/top.mk
-include flow/eco/relu.mk
+
 # ============================================================================
 # Whole sign-off
 # ============================================================================
 
-# Every level from a clean checkout to GDS, the ECO included, the sign-off
-# command on the tile, the top and the ECO, and the project's own checks of
-# each. Every step is tried, and the target fails if any step failed.
-SIGNOFF_STEPS = signoff-tile check-tile signoff-top check-top signoff-relu check-relu
+# Every level from a clean checkout to GDS, the sign-off command on the tile
+# and then on the top, and the project's own checks of both. Every step is
+# tried, and the target fails if any step failed.
+SIGNOFF_STEPS = signoff-tile check-tile signoff-top check-top
 
 .PHONY: signoff
 signoff:

@@ -20,7 +20,7 @@ CI_STEP_TIMEOUT ?= 1800
 CI_EXTRA_CHECKS ?= mutants,coverage
 CI_CHECKS        = lock,design,bench$(if $(CI_EXTRA_CHECKS),$(comma)$(CI_EXTRA_CHECKS))
 
-CI_STEPS = tile-signoff top-signoff relu-signoff tile-place tile-placed tile-floorplan tile-equivalence \
+CI_STEPS = tile-signoff top-signoff tile-place tile-placed tile-floorplan tile-equivalence \
            tile-early top-floorplan top-floorplan-check top-early
 
 # Each step after the tile's placement takes the placed database as it is.
@@ -81,14 +81,6 @@ ci-tile-signoff:
 ci-top-signoff:
 	$(call ci_step,top-signoff,signoff run signoff/mxu_top.toml --only $(CI_CHECKS) \
 	  -j $(THREADS) --out build/ci_top_signoff)
-
-# The ECO's patched copy is made first, and its bench runs without mutants
-# and coverage, which the top's own step gives.
-.PHONY: ci-relu-signoff
-ci-relu-signoff:
-	$(call ci_step,relu-signoff,$(MAKE) --no-print-directory relu-src && \
-	  signoff run signoff/mxu_top_relu.toml --only lock$(comma)design$(comma)bench -j $(THREADS) \
-	  --out build/ci_relu_signoff)
 
 # ============================================================================
 # Tile to placement

@@ -49,7 +49,8 @@
       "+test=random +seed=2",
       "+test=reset_link",
       "+test=reset_ring",
-      "+test=ring_table"
+      "+test=ring_table",
+      "+test=relu"
     ]
   },
   "spec": "doc/spec.rst",

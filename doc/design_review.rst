@@ -11,7 +11,7 @@ The plan was reviewed against the requirements by readers who had no part in
 it. Each finding below gives the failing case, its severity, the fix now in the
 specification, and the testbench run or flow run that covers it. Runs named
 ``test=...`` are runs of the top-level testbench, and every one of them passes
-on the frozen RTL. Findings FP-1 to FP-8 come from the review of a revised
+on the RTL. Findings FP-1 to FP-8 come from the review of a revised
 floorplan that laid the staging macros on their side for a 2:1 outline. That
 revision was not adopted, and its findings that also hold for the built
 floorplan are fixed in the specification. Findings FP-9 to FP-17 come from
@@ -19,9 +19,10 @@ the review of release 1.1's floorplan (specification section 8), with the
 macros upright, the tile pins out of their shadow and strips beside the
 cluster. The runs named for them are the outline attempts of release 1.1
 and the release 1.1 run. Findings RL-1 to RL-11 come from the review of
-release 1.2's ReLU bit and its ECO plan (specification sections 4.2, 6 and
-12, interface sections 4.4, 6 and 7). Their runs are those of the ECO's
-own sign-off configuration, whose bench is the patched testbench.
+release 1.2's ReLU bit and of the plan to add it as an ECO (specification
+sections 4.2 and 6, interface sections 4.4, 6 and 7). The ReLU is now part of
+the RTL, and their runs are those of the top's sign-off, whose bench has
+``test=relu`` and whose fault check plants the eleven ReLU faults.
 
 1. Findings
 ===========
@@ -283,24 +284,24 @@ The findings are listed below.
        spare cycles of the readout budget hold only for a one-row read.
      - medium
      - Specification section 4.2 now budgets both cases and allows no
-       added stage on the readout path. The ECO adds none.
+       added stage on the readout path. The ReLU select adds none.
      - ``test=latency`` (14 cycles for several rows, 12 for one).
    * - RL-4
      - The plan did not say how the crossing check learns of the eight
        new ``source_relu`` to ``shadow_relu`` paths.
      - medium
-     - The ECO's sign-off configuration lists ``source_relu`` with the held
+     - The top's sign-off configuration lists ``source_relu`` with the held
        source table as one qualified crossing.
-     - ECO sign-off, ``crossings`` (8 of 8 items).
+     - Top sign-off, ``crossings``.
    * - RL-5
      - Equivalence with a resynthesis alone proves nothing about the
        patched RTL, and scan connections are not compared.
      - medium
-     - The ECO's netlist is proved against the resynthesis (``equiv``) and
-       compared with the patched RTL (``rtl``), with every register named as
-       in the RTL. The scan connections are checked by the scan shift
-       simulation.
-     - ECO sign-off, ``equiv`` and ``rtl``; ``make check-relu`` scan shift
+     - The ReLU is synthesized with the rest of the RTL. The top's netlist is
+       proved against its synthesis (``equiv``) and compared with the RTL
+       (``rtl``), with every register named as in the RTL. The scan
+       connections are checked by the scan shift simulation.
+     - Top sign-off, ``equiv`` and ``rtl``; ``make check-top`` scan shift
        through all 16 chains.
    * - RL-6
      - The exception for -1 rounded up to 0 changes no output, since 0
@@ -314,16 +315,18 @@ The findings are listed below.
      - The chain of the 28 ``clk`` registers was not named, and the new
        scan connections had no hold step.
      - low
-     - Chain 5 (2,677 to 2,705 flip-flops) and chain 15 (562 to 578); chain
-       14 stays the longest. The ECO puts a buffer in front of each new
-       input below the hold target (4 buffers).
-     - ``make check-relu`` scan shift; ECO sign-off ``slack`` in shift mode.
+     - The 28 ``clk`` registers are stitched into chains 0 to 13 by
+       location and the 16 ``ring_clk`` registers into chain 15
+       (specification section 10). Their scan inputs are repaired for hold
+       with every other register's after the clock tree.
+     - ``make check-top`` scan shift; top sign-off ``slack`` in shift mode.
    * - RL-8
      - The claim that stage 4 keeps its cycle rested on no timing figure.
      - low
-     - The select adds one OA21 after the saturation. The ECO's run record
-       gives the slack into the scaler's output registers before and after.
-     - ECO sign-off, ``slack``, and the ECO's run record.
+     - The select lies before the scaler's output register. The run record
+       "ECO of release 1.2: per-channel ReLU" gives the slack into those
+       registers before and after the select was added.
+     - Top sign-off, ``slack``.
    * - RL-9
      - The interface stated the ReLU rule four times and bit 13 three
        times.

@@ -150,10 +150,9 @@ drop around them are estimates.
 The block has sixteen scan chains from ``scan_in[k]`` to ``scan_out[k]``, which
 shift in ``shift`` mode at 10 ns with ``scan_en`` high. Chain 15 is clocked by
 ``ring_clk`` and the others by ``clk``. The chains invert, because the scan
-flip-flops have an inverted output. Chains 0 to 13 hold 2,676 to 2,678
-flip-flops each except chain 5 with 2,705, chain 14 holds 4,173 and chain 15
-holds 578, 42,257 in all. These are the lengths of release 1.2, because the
-delivered top is the layout of its ECO. The shift frequency is 100 MHz.
+flip-flops have an inverted output. Chain 14 holds 4,173 flip-flops and
+chain 15 holds 578, and chains 0 to 13 share the other 37,506, about 2,679
+each, 42,257 in all. The shift frequency is 100 MHz.
 
 7. Delivered files
 ==================

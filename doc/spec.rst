@@ -381,9 +381,51 @@ scale, shift and zero point, so the table holds 240. The eight ``relu`` bits
 are kept in registers of their own beside each of the table's four copies: the
 working table, the held source register, the shadow copy and the active table.
 Each set of bits is loaded, clocked and reset with the copy it belongs to, so
-the source bits have no reset. On the ring side a channel's bit shares the
-clock gate of its shift and zero point field. The handshake and the point at
-which a table becomes active are unchanged.
+the source bits have no reset and cross into the shadow copy with the held
+table, as part of the same qualified crossing. On the ring side a channel's
+bit shares the clock gate of its shift and zero point field. The handshake and
+the point at which a table becomes active are unchanged.
+
+The bits are held in the 44 registers listed below, with ``c`` = 0 to 7 for the
+channels and ``l`` = 0 to 3 for the scaler's lanes. Each shares the clock gate
+of the table copy or scaler stage that it belongs to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 14 36
+
+   * - Register
+     - Bits
+     - Clock
+     - Clock gate
+   * - ``u_ring_node.g_working[c].relu``
+     - 8
+     - ``ring_clk``
+     - Shift and zero point gate of channel ``c``
+   * - ``u_ring_node.source_relu[c]``
+     - 8
+     - ``ring_clk``
+     - Source gate
+   * - ``u_ring_node.shadow_relu[c]``
+     - 8
+     - ``clk``
+     - Shadow gate
+   * - ``u_scaler.active_relu[c]``
+     - 8
+     - ``clk``
+     - Table gate
+   * - ``u_scaler.relu_s1[l]``
+     - 4
+     - ``clk``
+     - Stage 1 gate
+   * - ``u_scaler.relu_s2[l]``
+     - 4
+     - ``clk``
+     - Stage 2 gate
+   * - ``u_scaler.relu_s3[l]``
+     - 4
+     - ``clk``
+     - Stage 3 gate
 
 With ``clk`` at 941 ps and ``ring_clk`` at 4 ns, a request is high for at least
 one ring cycle, four ``clk`` cycles, and the compute domain sees it within
@@ -581,82 +623,5 @@ ends on the first stage of a synchronizer.
 A SystemVerilog reference model executes commands in link order, which is the
 specified outcome of every hazard. The self-checking testbench drives the ports
 of ``mxu_top`` as the cores and the ring master do, checks every result against
-the model, and has the eleven runs described in its own README. The design
+the model, and has the twelve runs described in its own README. The design
 review's findings map to runs as the design review table shows.
-
-12. ECO of release 1.2
-======================
-
-Release 1.2 adds the ``relu`` bit (sections 4.2 and 6) as an ECO on the routed
-top of release 1.1. The frozen RTL and the layout scripts are kept as they are,
-so the layouts of release 1.1 still rebuild from them. The changes to the RTL,
-the reference model and the testbench are patches that are applied to a copy.
-
-The change adds 44 registers, listed below with ``c`` = 0 to 7 for the
-channels and ``l`` = 0 to 3 for the scaler's lanes. Each is a scan flip-flop
-on an existing clock gate of its domain and is stitched into a chain of its
-own clock.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 38 8 12 27 15
-
-   * - Register
-     - Bits
-     - Clock
-     - Clock gate
-     - Scan chain
-   * - ``u_ring_node.g_working[c].relu``
-     - 8
-     - ``ring_clk``
-     - Shift and zero point gate of channel ``c``
-     - 15
-   * - ``u_ring_node.source_relu[c]``
-     - 8
-     - ``ring_clk``
-     - Source gate
-     - 15
-   * - ``u_ring_node.shadow_relu[c]``
-     - 8
-     - ``clk``
-     - Shadow gate
-     - 5
-   * - ``u_scaler.active_relu[c]``
-     - 8
-     - ``clk``
-     - Table gate
-     - 5
-   * - ``u_scaler.relu_s1[l]``
-     - 4
-     - ``clk``
-     - Stage 1 gate
-     - 5
-   * - ``u_scaler.relu_s2[l]``
-     - 4
-     - ``clk``
-     - Stage 2 gate
-     - 5
-   * - ``u_scaler.relu_s3[l]``
-     - 4
-     - ``clk``
-     - Stage 3 gate
-     - 5
-
-Chain 15 grows from 562 to 578 flip-flops and chain 5 from 2,677 to 2,705.
-Chain 14 stays the longest at 4,173, so the shift time per pattern is
-unchanged.
-
-The ECO adds 155 gates and 4 hold buffers. The added cells are placed on free
-sites near their loads, and no cell of the release 1.1 layout is moved. The
-hold buffers stand in front of the new registers' inputs, which are held to
-the flow's ECO hold target of 13 ps at FF on placement estimates. Only the
-nets that the change touches are routed again. The ports, the outline and the
-tile are unchanged.
-
-The crossing set-up of the ECO's sign-off lists the source ``relu`` bits with
-the held source table as one qualified crossing (section 6).
-
-The ECO's netlist is proved equivalent to a new synthesis of the patched RTL
-and is also compared with the patched RTL itself, with ``scan_en`` held at 0.
-Neither comparison covers the scan connections, which the scan shift
-simulation through every chain checks.

@@ -11,7 +11,7 @@ HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST.txt
 
 STA            ?= sta
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
-HANDOFF_SIGNOFF = build/signoff_relu_full
+HANDOFF_SIGNOFF = build/signoff_top_full
 HANDOFF_TILE_SIGNOFF = build/signoff_tile_final
 # The constraints are read back with the sign-off's own parasitics, so that
 # only the constraints differ. Hold from an input port still differs by up to
@@ -76,14 +76,12 @@ $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call hand
 # Top
 # ----------------------------------------------------------------------------
 
-# The delivered top is release 1.2's, the ECO's layout of the released top.
-
-$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top.gds,$(RELU_GDS),gds-relu))
-$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top.lef,$(RELU_LEF),views-relu SS))
-$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top.v,$(RELU_FINAL).v,ECO 12_final))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top_$(corner).lib,$(RELU_VIEWS)/mxu_top_$(corner).lib,views-relu $(corner))))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top_$(corner).spef,$(RELU_FINAL).spef,ECO 12_final)))
-$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,mxu_top,$(mode),$(corner),$(call handoff_top_libs,$(corner)),$(RELU_FINAL).odb $(RELU_FINAL).spef))))
+$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top.gds,$(TOP_GDS),gds-top))
+$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top.lef,$(TOP_VIEW_LEF),views-top SS))
+$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top.v,$(TOP_FINAL_V),stage 12_final))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top_$(corner).lib,$(TOP_VIEWS)/mxu_top_$(corner).lib,views-top $(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top_$(corner).spef,$(TOP_FINAL_SPEF),stage 12_final)))
+$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,mxu_top,$(mode),$(corner),$(call handoff_top_libs,$(corner)),$(TOP_BUILD)/12_final.odb $(TOP_FINAL_SPEF)))))
 
 # ============================================================================
 # Manifest
@@ -105,7 +103,7 @@ $(HANDOFF_MANIFEST): $(HANDOFF_FILES) FORCE
 	@cat $@
 
 .PHONY: handoff
-handoff: views-tile views-relu $(HANDOFF_MANIFEST)
+handoff: views-tile views-top $(HANDOFF_MANIFEST)
 
 # ============================================================================
 # Read-back check

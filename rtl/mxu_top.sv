@@ -287,6 +287,7 @@ module mxu_top #(
 
     logic         shadow_pending;
     logic [231:0] shadow_table;
+    logic [7:0]   shadow_relu;
     logic         shadow_take;
     logic         scaled_valid;
     logic [31:0]  scaled_value;
@@ -305,6 +306,7 @@ module mxu_top #(
         .in_side        (scale_side),
         .shadow_pending (shadow_pending),
         .shadow_table   (shadow_table),
+        .shadow_relu    (shadow_relu),
         .shadow_take    (shadow_take),
         .out_valid      (scaled_valid),
         .out_value      (scaled_value),
@@ -358,6 +360,7 @@ module mxu_top #(
         .rst_n          (sync_rst_n),
         .shadow_pending (shadow_pending),
         .shadow_table   (shadow_table),
+        .shadow_relu    (shadow_relu),
         .shadow_take    (shadow_take)
     );
 

@@ -15,6 +15,7 @@ module ring_node (
   input  logic         rst_n,
   output logic         shadow_pending,
   output logic [231:0] shadow_table,
+  output logic [7:0]   shadow_relu,
   input  logic         shadow_take
 );
 
@@ -46,6 +47,7 @@ module ring_node (
   logic [28:0]  read_entry;
   logic [31:0]  served_flit;
   logic [231:0] working_table;
+  logic [7:0]   working_relu;
   logic         held;
   logic         req;
   logic         returning;
@@ -55,6 +57,7 @@ module ring_node (
   logic [23:0]  commit_flit;
   logic         commit_loaded;
   logic [231:0] source_table;
+  logic [7:0]   source_relu;
   logic         ack_ring;
   logic         clk_commit;
   logic         clk_source;
@@ -120,7 +123,7 @@ module ring_node (
         served_status = STATUS_DONE;
       if (read_request) begin
         served_status = STATUS_DONE;
-        served_data   = flit_field ? {3'd0, read_entry[12:0]} : read_entry[28:13];
+        served_data   = flit_field ? {2'd0, working_relu[flit_channel], read_entry[12:0]} : read_entry[28:13];
       end
     end
   end
@@ -139,6 +142,7 @@ module ring_node (
     logic        clk_offset;
     logic [15:0] scale;
     logic [12:0] offset;
+    logic        relu;
 
     assign scale_enable  = (write_accept & (flit_channel == 3'(channel)) & !flit_field) | !ring_rst_n;
     assign offset_enable = (write_accept & (flit_channel == 3'(channel)) & flit_field) | !ring_rst_n;
@@ -164,7 +168,7 @@ module ring_node (
         scale <= flit_data;
     end
 
-    // Bits 15:13 of a shift and zero point write are dropped here
+    // Bits 15:14 of a shift and zero point write are dropped here
     always_ff @(posedge clk_offset) begin
       if (!ring_rst_n)
         offset <= RESET_ENTRY[12:0];
@@ -172,7 +176,15 @@ module ring_node (
         offset <= flit_data[12:0];
     end
 
+    always_ff @(posedge clk_offset) begin
+      if (!ring_rst_n)
+        relu <= 1'b0;
+      else
+        relu <= flit_data[13];
+    end
+
     assign working_table[29*channel +: 29] = {scale, offset};
+    assign working_relu[channel]           = relu;
   end
 
   // ---------------------------------------------------------------------------
@@ -237,6 +249,7 @@ module ring_node (
 
   always_ff @(posedge clk_source) begin
     source_table <= working_table;
+    source_relu  <= working_relu;
   end
 
   mxu_sync u_sync_ack (
@@ -329,10 +342,13 @@ module ring_node (
   );
 
   always_ff @(posedge clk_shadow) begin
-    if (!rst_n)
+    if (!rst_n) begin
       shadow_table <= RESET_TABLE;
-    else
+      shadow_relu  <= '0;
+    end else begin
       shadow_table <= source_table;
+      shadow_relu  <= source_relu;
+    end
   end
 
 endmodule

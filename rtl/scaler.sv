@@ -16,6 +16,7 @@ module scaler #(
   input  logic [SIDE_BITS-1:0] in_side,
   input  logic                 shadow_pending,
   input  logic [231:0]         shadow_table,
+  input  logic [7:0]           shadow_relu,
   output logic                 shadow_take,
   output logic                 out_valid,
   output logic [31:0]          out_value,
@@ -26,6 +27,7 @@ module scaler #(
   localparam logic [231:0] RESET_TABLE = {8{29'h0000_2000}};
 
   logic [231:0]          active_table;
+  logic [7:0]            active_relu;
   logic                  table_enable;
   logic                  clk_table;
 
@@ -35,9 +37,11 @@ module scaler #(
   logic [19:0]           shift_s1;
   logic [31:0]           zero_s1;
   logic [SIDE_BITS-1:0]  side_s1;
+  logic [3:0]            relu_s1;
   logic [63:0]           scale_next;
   logic [19:0]           shift_next;
   logic [31:0]           zero_next;
+  logic [3:0]            relu_next;
   logic                  clk_s1;
 
   logic                  valid_s2;
@@ -45,6 +49,7 @@ module scaler #(
   logic [19:0]           shift_s2;
   logic [31:0]           zero_s2;
   logic [SIDE_BITS-1:0]  side_s2;
+  logic [3:0]            relu_s2;
   logic [191:0]          product_next;
   logic                  clk_s2;
 
@@ -55,6 +60,7 @@ module scaler #(
   logic [3:0]            round_s3;
   logic [31:0]           zero_s3;
   logic [SIDE_BITS-1:0]  side_s3;
+  logic [3:0]            relu_s3;
   logic [39:0]           quotient_next;
   logic [3:0]            sign_next;
   logic [3:0]            in_range_next;
@@ -81,10 +87,13 @@ module scaler #(
   );
 
   always_ff @(posedge clk_table) begin
-    if (!rst_n)
+    if (!rst_n) begin
       active_table <= RESET_TABLE;
-    else
+      active_relu  <= '0;
+    end else begin
       active_table <= shadow_table;
+      active_relu  <= shadow_relu;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -101,6 +110,8 @@ module scaler #(
     assign active_entry = active_table[29*channel +: 29];
     assign shadow_entry = shadow_table[29*channel +: 29];
     assign entry        = shadow_take ? shadow_entry : active_entry;
+
+    assign relu_next[lane] = shadow_take ? shadow_relu[channel] : active_relu[channel];
 
     assign scale_next[16*lane +: 16] = entry[28:13];
     assign shift_next[5*lane +: 5]   = entry[12:8];
@@ -120,6 +131,7 @@ module scaler #(
     shift_s1 <= shift_next;
     zero_s1  <= zero_next;
     side_s1  <= in_side;
+    relu_s1  <= relu_next;
   end
 
   // ---------------------------------------------------------------------------
@@ -148,6 +160,7 @@ module scaler #(
     shift_s2   <= shift_s1;
     zero_s2    <= zero_s1;
     side_s2    <= side_s1;
+    relu_s2    <= relu_s1;
   end
 
   // ---------------------------------------------------------------------------
@@ -195,6 +208,7 @@ module scaler #(
     round_s3    <= round_next;
     zero_s3     <= zero_s2;
     side_s3     <= side_s2;
+    relu_s3     <= relu_s2;
   end
 
   // ---------------------------------------------------------------------------
@@ -209,8 +223,12 @@ module scaler #(
     assign quotient = quotient_s3[10*lane +: 10];
     assign sum      = 11'(signed'(quotient)) + 11'(signed'(zero_s3[8*lane +: 8])) + 11'(round_s3[lane]);
 
+    // The product's sign stands for the rounded quotient's. The one case
+    // where they differ, -1 rounded up to 0, gives the zero point either way.
     always_comb begin
-      if (!in_range_s3[lane])
+      if (relu_s3[lane] & sign_s3[lane])
+        result = zero_s3[8*lane +: 8];
+      else if (!in_range_s3[lane])
         result = sign_s3[lane] ? 8'h80 : 8'h7f;
       else if (sum > 11'sd127)
         result = 8'h7f;

@@ -191,8 +191,8 @@ reason = "table acknowledge of the four-phase handshake, into u_ring_node.u_sync
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.source_table*"]
-reason = "held table, stable while the request is high; the shadow's clock gate is enabled from the synchronized request"
+from   = ["u_ring_node.source_table*", "u_ring_node.source_relu*"]
+reason = "held table and its relu bits, stable while the request is high; the shadow's clock gate is enabled from the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -251,4 +251,62 @@ fails = "bench"
 [[fault]]
 name  = "request_open_taken"
 patch = "faults/request_open_taken.patch"
+fails = "bench"
+
+# Faults of the ReLU bit in the scaler and the ring node, which the relu run
+# of the bench must catch.
+
+[[fault]]
+name  = "relu_active_no_reset"
+patch = "faults/relu_active_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+name  = "relu_active_on_take"
+patch = "faults/relu_active_on_take.patch"
+fails = "bench"
+
+[[fault]]
+name  = "relu_bit14"
+patch = "faults/relu_bit14.patch"
+fails = "bench"
+
+[[fault]]
+name  = "relu_ignored"
+patch = "faults/relu_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name  = "relu_lane_index"
+patch = "faults/relu_lane_index.patch"
+fails = "bench"
+
+[[fault]]
+name  = "relu_no_read_back"
+patch = "faults/relu_no_read_back.patch"
+fails = "bench"
+
+[[fault]]
+name  = "relu_quotient_sign"
+patch = "faults/relu_quotient_sign.patch"
+fails = "bench"
+
+[[fault]]
+name  = "relu_stage3_from_stage1"
+patch = "faults/relu_stage3_from_stage1.patch"
+fails = "bench"
+
+[[fault]]
+name  = "relu_sum_sign"
+patch = "faults/relu_sum_sign.patch"
+fails = "bench"
+
+[[fault]]
+name  = "relu_working_no_reset"
+patch = "faults/relu_working_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+name  = "relu_zero_result"
+patch = "faults/relu_zero_result.patch"
 fails = "bench"

@@ -13,6 +13,19 @@ SRAMs in two banks, the credit-based core link, the command sequencer, a
 four-lane scaler that turns accumulators into INT8 results, and a register ring
 node that loads the scaler's channel table.
 
+## Main: release 2.0 in progress
+
+Main is on its way to release 2.0, a derivative of the top laid out by data
+flow at 2:1. Its first step folds release 1.2's per-channel ReLU into the RTL:
+the RTL, the reference model and the testbench now hold the change that the
+ECO's patches made, the testbench has twelve runs with `test=relu`, and the
+top's sign-off configuration plants the eleven ReLU faults beside its three
+credit and reset faults. The ECO's patches, its make file and its sign-off
+configuration have left main. Until release 2.0 is declared, the delivered
+design is release 1.3, and the sections below describe it. Its make targets
+(`make check-relu` and the other ECO targets among them) exist at its own
+commit `bef294f`, from which it rebuilds with `make signoff`.
+
 ![mxu_top floorplan](runs/top_layout_relu.png)
 
 The picture shows the final top of release 1.2, the ECO's layout (`make
