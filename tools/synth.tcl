@@ -49,6 +49,14 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_po
 # Design
 # ----------------------------------------------------------------------------
 
+# Modules that the floorplan places apart keep their borders, so that no
+# logic is shared across them, and their cells are named by their instance
+# in the flat netlist.
+set keep [expr {[info exists ::env(SYNTH_KEEP)] ? $::env(SYNTH_KEEP) : ""}]
+if {[llength $keep]} {
+    set_keep_hierarchy {*}$keep
+}
+
 set read_options [list -top $level]
 foreach parameter $::env(SYNTH_PARAMS) {
     lappend read_options -parameter $parameter
@@ -74,7 +82,11 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
 
-write_netlist $out/$level.v
+if {[llength $keep]} {
+    write_netlist -flat -paths $out/$level.v
+} else {
+    write_netlist $out/$level.v
+}
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt

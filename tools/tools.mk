@@ -25,9 +25,10 @@ SIM_TIMEOUT    ?= 900
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# $(call synthesize,LEVEL,OUTPUT_DIR,FILES,SDC,PARAMETERS,BLACKBOXES,EXTRA_LIBS)
+# $(call synthesize,LEVEL,OUTPUT_DIR,FILES,SDC,PARAMETERS,BLACKBOXES,EXTRA_LIBS,KEPT_MODULES)
 synthesize = \
 	SYNTH_OUT=$(2) \
+	SYNTH_KEEP="$(8)" \
 	SYNTH_FILES="$(3)" \
 	SYNTH_SDC=$(4) \
 	SYNTH_PARAMS="$(5)" \
@@ -79,6 +80,21 @@ define equivalence_job
 	  "report_json: report.json" \
 	  "log_file: equivalence.log" > $(1)
 endef
+
+# The same for a design with more than one clock. With the checker's guards
+# against pulses on clocks and resets and against crossings on, such a check
+# ends with no answer, so they are turned off, and glitches and crossings go
+# unchecked. Waves of a difference go beside the report.
+# $(call equivalence_job_clocks,JOB,TOP,REFERENCE,NETLIST,STAGES,CLOCKS,CONSTANTS)
+define equivalence_job_clocks
+	$(call equivalence_job,$(1),$(2),$(3),$(4),$(5),$(6),$(7))
+	printf '%s\n' "control_rule: off" "trace_vcd: difference.vcd" >> $(1)
+endef
+
+# Verdict, assumptions and differences of a finished check, one a line.
+# $(call equivalence_result,WORK_DIR)
+equivalence_result = sed -n -e 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] //' \
+	-e '/^\(Verdict\|Found difference\|diagnosis\|difference\|counterexample\)/p' $(1)/equivalence.log
 
 EQUIVALENCE_WALL    ?= 3000
 EQUIVALENCE_TIMEOUT ?= 3600
