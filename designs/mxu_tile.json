@@ -27,6 +27,8 @@
       "rtl/slice_engine.sv",
       "rtl/cmd_seq.sv",
       "rtl/feeder.sv",
+      "rtl/gather_east.sv",
+      "rtl/slice_write_east.sv",
       "rtl/slice_gather.sv",
       "rtl/scaler.sv",
       "rtl/packer.sv",

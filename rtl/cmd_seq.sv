@@ -57,6 +57,12 @@ module cmd_seq #(
     output logic [2:0]   group_low_tile,
     output logic [2:0]   group_high_tile,
 
+    // Slice row data loads, for the east copy
+    output logic         slot_data_enable,
+    output logic         run_data_enable,
+    output logic         run_from_slot,
+    output logic         data_upper,
+
     // Results
     input  logic         result_sent,
     output logic         completion_valid,
@@ -311,6 +317,10 @@ module cmd_seq #(
         .request_index      (request_index),
         .request_zero       (request_zero),
         .request_data       (request_data),
+        .slot_data_enable   (slot_data_enable),
+        .run_data_enable    (run_data_enable),
+        .run_from_slot      (run_from_slot),
+        .data_upper         (data_upper),
         .group_valid        (group_valid),
         .group_first        (group_first),
         .group_channel      (group_channel),

@@ -116,6 +116,10 @@ module mxu_top #(
     logic [8:0]   group_side;
     logic [2:0]   group_low_tile;
     logic [2:0]   group_high_tile;
+    logic         slot_data_enable;
+    logic         run_data_enable;
+    logic         run_from_slot;
+    logic         data_upper;
     logic         result_sent;
     logic         completion_valid;
     logic [5:0]   completion_tag;
@@ -165,6 +169,10 @@ module mxu_top #(
         .group_side       (group_side),
         .group_low_tile   (group_low_tile),
         .group_high_tile  (group_high_tile),
+        .slot_data_enable (slot_data_enable),
+        .run_data_enable  (run_data_enable),
+        .run_from_slot    (run_from_slot),
+        .data_upper       (data_upper),
         .result_sent      (result_sent),
         .completion_valid (completion_valid),
         .completion_tag   (completion_tag)
@@ -246,43 +254,107 @@ module mxu_top #(
     logic [127:0]      scale_value;
     logic [11:0]       scale_channel;
     logic [8:0]        scale_side;
+    logic [1:0]        east_low_select;
+    logic [1:0]        east_high_select;
+    logic [63:0]       east_low_half;
+    logic [63:0]       east_high_half;
+    logic              spine_enable;
+    logic              spine_data_enable;
+
+    // Each side orders its four tiles by index bits 2 and 0, which select
+    // among them.
+    gather_east u_gather_east (
+        .sr_data     ({sr_data[7], sr_data[6], sr_data[3], sr_data[2]}),
+        .low_select  (east_low_select),
+        .high_select (east_high_select),
+        .low_half    (east_low_half),
+        .high_half   (east_high_half)
+    );
 
     slice_gather u_slice_gather (
-        .clk             (clk),
-        .rst_n           (sync_rst_n),
-        .scan_en         (scan_en),
-        .request_read    (request_read),
-        .request_write   (request_write),
-        .request_half    (request_half),
-        .request_acc     (request_acc),
-        .request_column  (request_column),
-        .request_index   (request_index),
-        .request_zero    (request_zero),
-        .request_data    (request_data),
-        .group_valid     (group_valid),
-        .group_first     (group_first),
-        .group_channel   (group_channel),
-        .group_side      (group_side),
-        .group_low_tile  (group_low_tile),
-        .group_high_tile (group_high_tile),
-        .sr_valid        (sr_valid),
-        .sr_acc          (sr_acc),
-        .sr_column       (sr_column),
-        .sr_index        (sr_index),
-        .sr_half         (sr_half),
-        .sw_valid        (sw_valid),
-        .sw_acc          (sw_acc),
-        .sw_column       (sw_column),
-        .sw_index        (sw_index),
-        .sw_half         (sw_half),
-        .sw_zero         (sw_zero),
-        .sw_data         (sw_data),
-        .sr_data         (sr_data),
-        .scale_valid     (scale_valid),
-        .scale_first     (scale_first),
-        .scale_value     (scale_value),
-        .scale_channel   (scale_channel),
-        .scale_side      (scale_side)
+        .clk               (clk),
+        .rst_n             (sync_rst_n),
+        .scan_en           (scan_en),
+        .request_read      (request_read),
+        .request_write     (request_write),
+        .request_half      (request_half),
+        .request_acc       (request_acc),
+        .request_column    (request_column),
+        .request_index     (request_index),
+        .request_zero      (request_zero),
+        .request_data      (request_data),
+        .group_valid       (group_valid),
+        .group_first       (group_first),
+        .group_channel     (group_channel),
+        .group_side        (group_side),
+        .group_low_tile    (group_low_tile),
+        .group_high_tile   (group_high_tile),
+        .sr_valid          (sr_valid),
+        .sr_acc            (sr_acc),
+        .sr_column         (sr_column),
+        .sr_index          (sr_index),
+        .sr_half           (sr_half),
+        .sw_valid          (sw_valid),
+        .sw_acc            (sw_acc),
+        .sw_column         (sw_column),
+        .sw_index          (sw_index),
+        .sw_half           (sw_half),
+        .sw_zero           (sw_zero),
+        .sw_data           (sw_data),
+        .spine_enable      (spine_enable),
+        .spine_data_enable (spine_data_enable),
+        .west_data         ({sr_data[5], sr_data[4], sr_data[1], sr_data[0]}),
+        .east_low_select   (east_low_select),
+        .east_high_select  (east_high_select),
+        .east_low_half     (east_low_half),
+        .east_high_half    (east_high_half),
+        .scale_valid       (scale_valid),
+        .scale_first       (scale_first),
+        .scale_value       (scale_value),
+        .scale_channel     (scale_channel),
+        .scale_side        (scale_side)
+    );
+
+    // The east tiles take their slice request and write data from a copy of
+    // the slice write state east of the macro cluster. It loads from the
+    // queue head, which already crosses the cluster for the load lanes, so
+    // the write data does not cross it a second time.
+    logic [2:0]   east_sr_acc;
+    logic         east_sr_column;
+    logic [3:0]   east_sr_index;
+    logic [3:0]   east_sr_half;
+    logic [2:0]   east_sw_acc;
+    logic         east_sw_column;
+    logic [3:0]   east_sw_index;
+    logic [3:0]   east_sw_half;
+    logic         east_sw_zero;
+    logic [127:0] east_sw_data;
+
+    slice_write_east u_slice_write_east (
+        .clk               (clk),
+        .scan_en           (scan_en),
+        .head_data         (head_data),
+        .slot_data_enable  (slot_data_enable),
+        .run_data_enable   (run_data_enable),
+        .run_from_slot     (run_from_slot),
+        .data_upper        (data_upper),
+        .request_acc       (request_acc),
+        .request_column    (request_column),
+        .request_index     (request_index),
+        .request_half      ({request_half[7], request_half[6], request_half[3], request_half[2]}),
+        .request_zero      (request_zero),
+        .spine_enable      (spine_enable),
+        .spine_data_enable (spine_data_enable),
+        .sr_acc            (east_sr_acc),
+        .sr_column         (east_sr_column),
+        .sr_index          (east_sr_index),
+        .sr_half           (east_sr_half),
+        .sw_acc            (east_sw_acc),
+        .sw_column         (east_sw_column),
+        .sw_index          (east_sw_index),
+        .sw_half           (east_sw_half),
+        .sw_zero           (east_sw_zero),
+        .sw_data           (east_sw_data)
     );
 
     logic         shadow_pending;
@@ -436,17 +508,17 @@ module mxu_top #(
         .mac_a         (mac_a[2]),
         .mac_b         (mac_b[2]),
         .sw_valid      (sw_valid[2]),
-        .sw_acc        (sw_acc),
-        .sw_column     (sw_column),
-        .sw_index      (sw_index),
-        .sw_half       (sw_half[2]),
-        .sw_zero       (sw_zero),
-        .sw_data       (sw_data),
+        .sw_acc        (east_sw_acc),
+        .sw_column     (east_sw_column),
+        .sw_index      (east_sw_index),
+        .sw_half       (east_sw_half[0]),
+        .sw_zero       (east_sw_zero),
+        .sw_data       (east_sw_data),
         .sr_valid      (sr_valid[2]),
-        .sr_acc        (sr_acc),
-        .sr_column     (sr_column),
-        .sr_index      (sr_index),
-        .sr_half       (sr_half[2]),
+        .sr_acc        (east_sr_acc),
+        .sr_column     (east_sr_column),
+        .sr_index      (east_sr_index),
+        .sr_half       (east_sr_half[0]),
         .sr_data_valid (),
         .sr_data       (sr_data[2])
     );
@@ -462,17 +534,17 @@ module mxu_top #(
         .mac_a         (mac_a[3]),
         .mac_b         (mac_b[3]),
         .sw_valid      (sw_valid[3]),
-        .sw_acc        (sw_acc),
-        .sw_column     (sw_column),
-        .sw_index      (sw_index),
-        .sw_half       (sw_half[3]),
-        .sw_zero       (sw_zero),
-        .sw_data       (sw_data),
+        .sw_acc        (east_sw_acc),
+        .sw_column     (east_sw_column),
+        .sw_index      (east_sw_index),
+        .sw_half       (east_sw_half[1]),
+        .sw_zero       (east_sw_zero),
+        .sw_data       (east_sw_data),
         .sr_valid      (sr_valid[3]),
-        .sr_acc        (sr_acc),
-        .sr_column     (sr_column),
-        .sr_index      (sr_index),
-        .sr_half       (sr_half[3]),
+        .sr_acc        (east_sr_acc),
+        .sr_column     (east_sr_column),
+        .sr_index      (east_sr_index),
+        .sr_half       (east_sr_half[1]),
         .sr_data_valid (),
         .sr_data       (sr_data[3])
     );
@@ -540,17 +612,17 @@ module mxu_top #(
         .mac_a         (mac_a[6]),
         .mac_b         (mac_b[6]),
         .sw_valid      (sw_valid[6]),
-        .sw_acc        (sw_acc),
-        .sw_column     (sw_column),
-        .sw_index      (sw_index),
-        .sw_half       (sw_half[6]),
-        .sw_zero       (sw_zero),
-        .sw_data       (sw_data),
+        .sw_acc        (east_sw_acc),
+        .sw_column     (east_sw_column),
+        .sw_index      (east_sw_index),
+        .sw_half       (east_sw_half[2]),
+        .sw_zero       (east_sw_zero),
+        .sw_data       (east_sw_data),
         .sr_valid      (sr_valid[6]),
-        .sr_acc        (sr_acc),
-        .sr_column     (sr_column),
-        .sr_index      (sr_index),
-        .sr_half       (sr_half[6]),
+        .sr_acc        (east_sr_acc),
+        .sr_column     (east_sr_column),
+        .sr_index      (east_sr_index),
+        .sr_half       (east_sr_half[2]),
         .sr_data_valid (),
         .sr_data       (sr_data[6])
     );
@@ -566,17 +638,17 @@ module mxu_top #(
         .mac_a         (mac_a[7]),
         .mac_b         (mac_b[7]),
         .sw_valid      (sw_valid[7]),
-        .sw_acc        (sw_acc),
-        .sw_column     (sw_column),
-        .sw_index      (sw_index),
-        .sw_half       (sw_half[7]),
-        .sw_zero       (sw_zero),
-        .sw_data       (sw_data),
+        .sw_acc        (east_sw_acc),
+        .sw_column     (east_sw_column),
+        .sw_index      (east_sw_index),
+        .sw_half       (east_sw_half[3]),
+        .sw_zero       (east_sw_zero),
+        .sw_data       (east_sw_data),
         .sr_valid      (sr_valid[7]),
-        .sr_acc        (sr_acc),
-        .sr_column     (sr_column),
-        .sr_index      (sr_index),
-        .sr_half       (sr_half[7]),
+        .sr_acc        (east_sr_acc),
+        .sr_column     (east_sr_column),
+        .sr_index      (east_sr_index),
+        .sr_half       (east_sr_half[3]),
         .sr_data_valid (),
         .sr_data       (sr_data[7])
     );

@@ -44,6 +44,12 @@ module slice_engine (
     output logic         request_zero,
     output logic [127:0] request_data,
 
+    // Row data loads, for the east copy
+    output logic         slot_data_enable,
+    output logic         run_data_enable,
+    output logic         run_from_slot,
+    output logic         data_upper,
+
     // Readout group of the request
     output logic         group_valid,
     output logic         group_first,
@@ -205,25 +211,29 @@ module slice_engine (
     logic slot_data_clk;
     logic data_write;
 
-    assign data_write = !dispatch_read && !dispatch_flag;
+    assign data_write       = !dispatch_read && !dispatch_flag;
+    assign run_from_slot    = slot_valid && run_free;
+    assign run_data_enable  = (run_from_slot && !slot_read && !slot_flag)
+                              || (to_run && data_write);
+    assign slot_data_enable = to_slot && data_write;
+    assign data_upper       = run_step[0];
 
     mxu_clock_gate u_run_data_gate (
         .clk       (clk),
-        .enable    ((run_free && slot_valid && !slot_read && !slot_flag)
-                    || (to_run && data_write)),
+        .enable    (run_data_enable),
         .scan_en   (scan_en),
         .gated_clk (run_data_clk)
     );
 
     mxu_clock_gate u_slot_data_gate (
         .clk       (clk),
-        .enable    (to_slot && data_write),
+        .enable    (slot_data_enable),
         .scan_en   (scan_en),
         .gated_clk (slot_data_clk)
     );
 
     always_ff @(posedge run_data_clk) begin
-        run_data <= slot_valid && run_free ? slot_data : dispatch_data;
+        run_data <= run_from_slot ? slot_data : dispatch_data;
     end
 
     always_ff @(posedge slot_data_clk) begin

@@ -39,7 +39,19 @@ module slice_gather (
     output logic [7:0]        sw_half,
     output logic              sw_zero,
     output logic [127:0]      sw_data,
-    input  logic [7:0][127:0] sr_data,
+
+    // Spine register loads, for the east copy
+    output logic              spine_enable,
+    output logic              spine_data_enable,
+
+    // Read data of tiles 0, 1, 4 and 5
+    input  logic [3:0][127:0] west_data,
+
+    // East gather
+    output logic [1:0]        east_low_select,
+    output logic [1:0]        east_high_select,
+    input  logic [63:0]       east_low_half,
+    input  logic [63:0]       east_high_half,
 
     // Scaler input
     output logic              scale_valid,
@@ -63,7 +75,9 @@ module slice_gather (
     logic         spine_clk;
     logic         data_clk;
 
-    assign request_any = |{request_read, request_write};
+    assign request_any       = |{request_read, request_write};
+    assign spine_enable      = request_any;
+    assign spine_data_enable = |request_write && !request_zero;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -92,7 +106,7 @@ module slice_gather (
 
     mxu_clock_gate u_data_gate (
         .clk       (clk),
-        .enable    (|request_write && !request_zero),
+        .enable    (spine_data_enable),
         .scan_en   (scan_en),
         .gated_clk (data_clk)
     );
@@ -153,14 +167,30 @@ module slice_gather (
     // Gather select and register
     // ------------------------------------------------------------------------
 
+    logic [1:0]  low_select;
+    logic [1:0]  high_select;
+    logic [63:0] west_low_half;
+    logic [63:0] west_high_half;
     logic [63:0] low_half;
     logic [63:0] high_half;
     logic        gather_valid;
     logic        gather_clk;
 
     assign gather_valid = delay_valid[Stages-1];
-    assign low_half     = sr_data[delay_low[Stages-1]][63:0];
-    assign high_half    = sr_data[delay_high[Stages-1]][127:64];
+
+    // Tile bits 2 and 0
+    assign low_select       = {delay_low[Stages-1][2], delay_low[Stages-1][0]};
+    assign high_select      = {delay_high[Stages-1][2], delay_high[Stages-1][0]};
+    assign east_low_select  = low_select;
+    assign east_high_select = high_select;
+
+    // West tiles
+    assign west_low_half  = west_data[low_select][63:0];
+    assign west_high_half = west_data[high_select][127:64];
+
+    // West or east columns
+    assign low_half  = delay_low[Stages-1][1]  ? east_low_half  : west_low_half;
+    assign high_half = delay_high[Stages-1][1] ? east_high_half : west_high_half;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
