@@ -6,13 +6,17 @@
 # Targets of the specification: upper tiles mirrored about the x axis and
 # lower tiles upright, the two east columns also turned about the y axis,
 # no tile pin in front of a staging macro, channels between tiles of at most
-# 12 um, an outline near 2:1, the link on the west edge within the spine, the
+# 12 um, an outline of 2:1 within 1% and at most 85,600 um2, a spine of the
+# cluster's 316 rows, the cluster centred on the tile row, the link on the
+# west edge within the spine, the
 # ring and scan ports on the south edge, signals on M1 to M7 and the supply
 # mesh on M8 and M9. The halo is the flow's keep-out around every tile and
 # macro.
 set target(channel)    12.0
 set target(aspect)     2.0
-set target(aspect_tol) 0.2
+set target(aspect_tol) 0.02
+set target(area)       85600.0
+set target(spine_rows) 316
 set target(halo)       2.0
 set target(top_signal) M7
 set target(supply)     {M8 M9}
@@ -92,13 +96,15 @@ set width     [expr {double([$die dx]) / $units}]
 set height    [expr {double([$die dy]) / $units}]
 set aspect    [expr {$width / $height}]
 set aspect_ok [expr {abs($aspect - $target(aspect)) <= $target(aspect_tol)}]
-set aspect_text [format "outline %.3f x %.3f um, width over height %.3f (target %.1f within %.1f)" \
+set aspect_text [format "outline %.3f x %.3f um, width over height %.3f (target %.1f within %.2f)" \
     $width $height $aspect $target(aspect) $target(aspect_tol)]
 if {!$aspect_ok && $aspect_pending} {
     lappend lines "OPEN  $aspect_text, listed as top_aspect in signoff/pending"
 } else {
     verdict $aspect_ok $aspect_text
 }
+verdict [expr {$width * $height <= $target(area)}] \
+    [format "die area %.1f um2 (limit %.1f um2)" [expr {$width * $height}] $target(area)]
 
 # ----------------------------------------------------------------------------
 # Tiles
@@ -121,8 +127,9 @@ if {[llength $tiles] == 8} {
         set spine_top    [expr {min($spine_top, [[[lindex $tiles $k] getBBox] yMin])}]
         set spine_bottom [expr {max($spine_bottom, [[[lindex $tiles [expr {$k + 4}]] getBBox] yMax])}]
     }
-    verdict [expr {$spine_top > $spine_bottom}] \
-        "spine from [um $spine_bottom] to [um $spine_top] um, [um [expr {$spine_top - $spine_bottom}]] um tall"
+    set spine_rows [expr {round(double($spine_top - $spine_bottom) / $units / 0.27)}]
+    verdict [expr {$spine_top > $spine_bottom && $spine_rows == $target(spine_rows)}] \
+        "spine from [um $spine_bottom] to [um $spine_top] um, [um [expr {$spine_top - $spine_bottom}]] um tall, $spine_rows rows (target $target(spine_rows))"
 
     foreach {first last orients side facing} {0 3 {MX MX R180 R180} above south 4 7 {R0 R0 MY MY} below north} {
         for {set k $first} {$k <= $last} {incr k} {
@@ -185,6 +192,15 @@ if {[dict size $macros] == 4} {
     set a1_edge [pin_edge [dict get $macros A1]]
     set b0_edge [pin_edge [dict get $macros B0]]
     set b1_edge [pin_edge [dict get $macros B1]]
+
+    # Cluster on the tile row
+    if {[llength $tiles] == 8} {
+        set row_middle [expr {([[[lindex $tiles 0] getBBox] xMin] + [[[lindex $tiles 3] getBBox] xMax]) / 2.0}]
+        set cluster_middle [expr {([$a0 xMin] + max([$b0 xMax], [$b1 xMax])) / 2.0}]
+        verdict [expr {abs($cluster_middle - $row_middle) <= 0.054 * $units}] \
+            [format "cluster centred at %.3f um, tile row at %.3f um" \
+                [expr {$cluster_middle / $units}] [expr {$row_middle / $units}]]
+    }
 
     # A channel
     set a_channel [expr {[$a1 xMin] - [$a0 xMax]}]

@@ -15,15 +15,15 @@ set row_height 0.270
 # Outline
 # ----------------------------------------------------------------------------
 
-# The outline follows from the tile's own outline. Four tiles and three
-# channels of 221 sites (11.934 um) make a row. The macro placer puts a tile
-# on the 36 nm grid of its pins, which moves it by up to 18 nm, so a channel
-# of 222 sites came out 12.006 um wide. The macros' part of the spine is
-# 316 rows, 85.32 um, which the upright 84 um A macros fill; no tile pin lies
-# in front of a macro, so no wire has to pass between a macro and a tile.
-# Over a macro only M6 runs east-west, and the wires that cross the cluster
-# outnumber its M6 tracks, so strips of rows below and above the cluster are
-# kept free of logic for them.
+# Four tiles and three channels of 221 sites (11.934 um) make a row. The
+# macro placer puts a tile on the 36 nm grid of its pins, which moves it by
+# up to 18 nm, so a channel of 222 sites came out 12.006 um wide. The spine
+# is the cluster's 316 rows, 85.32 um, which the upright 84 um A macros fill;
+# no tile pin lies in front of a macro. The logic that serves the two east
+# tile columns sits east of the cluster, so the wires across it fit the M6
+# tracks over the macros without strips of free rows. The die is 2:1, the
+# west edge stays at 5 um beside the link, and the extra width goes to the
+# east edge.
 set tile_master  [[ord::get_db] findMaster mxu_tile]
 set tile_width   [ord::dbu_to_microns [$tile_master getWidth]]
 set tile_height  [ord::dbu_to_microns [$tile_master getHeight]]
@@ -31,11 +31,10 @@ set channel      [expr {221 * $site_width}]
 set edge_x       [expr {round(5.0 / $site_width) * $site_width}]
 set edge_y       [expr {8 * $row_height}]
 set macro_rows   316
-set strip_rows   20
-set strip_above  20
-set spine        [expr {($macro_rows + $strip_rows + $strip_above) * $row_height}]
-set die_width    [expr {4 * $tile_width + 3 * $channel + 2 * $edge_x}]
+set spine        [expr {$macro_rows * $row_height}]
+set tile_row     [expr {4 * $tile_width + 3 * $channel}]
 set die_height   [expr {ceil((2 * $tile_height + $spine + 2 * $edge_y) / $row_height) * $row_height}]
+set die_width    [expr {round(2 * $die_height / $site_width) * $site_width}]
 set spine_bottom [expr {$edge_y + $tile_height}]
 set spine_top    [expr {$spine_bottom + $spine}]
 
@@ -46,7 +45,8 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $core_x $core_y [expr {$die_width - $core_x}] [expr {$die_height - $core_y}]]
 source $platform/openRoad/make_tracks.tcl
-puts [format "Outline %.3f x %.3f um, spine %.3f to %.3f um" $die_width $die_height $spine_bottom $spine_top]
+puts [format "Outline %.3f x %.3f um, spine %.3f to %.3f um, east edge %.3f um" $die_width $die_height \
+    $spine_bottom $spine_top [expr {$die_width - $edge_x - $tile_row}]]
 
 # ----------------------------------------------------------------------------
 # Tiles
@@ -91,15 +91,14 @@ set b_height   [ord::dbu_to_microns [$b_master getHeight]]
 set a_channel  [expr {round(20.0 / $site_width) * $site_width}]
 set macro_gap  [expr {round(4.0 / $site_width) * $site_width}]
 
-# The cluster is centred on the die, so that the two tiles beside it lose
-# the same length of their edges to it.
+# The cluster is centred on the tile row, not on the die, so that the two
+# tiles beside it lose the same length of their edges to it and the load
+# paths from the link keep their lengths.
 set cluster    [expr {2 * $a_width + $a_channel + $macro_gap + $b_width}]
-set middle_x   [expr {round($die_width / 2 / $site_width) * $site_width}]
+set middle_x   [expr {round(($edge_x + $tile_row / 2) / $site_width) * $site_width}]
 set a0_x       [expr {round(($middle_x - $cluster / 2) / $site_width) * $site_width}]
 set a1_x       [expr {$a0_x + $a_width + $a_channel}]
-set strip_top  [expr {$spine_bottom + $strip_rows * $row_height}]
-set macro_part [expr {$macro_rows * $row_height}]
-set macro_y    [expr {round(($strip_top + ($macro_part - $a_height) / 2) / $row_height) * $row_height}]
+set macro_y    [expr {round(($spine_bottom + ($spine - $a_height) / 2) / $row_height) * $row_height}]
 set b_x        [expr {$a1_x + $a_width + $macro_gap}]
 
 # B0 stands two rows above B1. Abutted, B0's lowest read data pin lay 60 nm
@@ -108,11 +107,41 @@ set b_gap      [expr {2 * $row_height}]
 
 place_macro -macro_name [staging_macro fakeram_256x128 0] -location [list $a0_x $macro_y] -orientation MY
 place_macro -macro_name [staging_macro fakeram_256x128 1] -location [list $a1_x $macro_y] -orientation R0
-set b_y        [expr {round(($strip_top + ($macro_part - 2 * $b_height - $b_gap) / 2) / $row_height) * $row_height}]
+set b_y        [expr {round(($spine_bottom + ($spine - 2 * $b_height - $b_gap) / 2) / $row_height) * $row_height}]
 place_macro -macro_name [staging_macro fakeram_256x64 1]  -location [list $b_x $b_y] -orientation MY
 place_macro -macro_name [staging_macro fakeram_256x64 0]  -location [list $b_x [expr {$b_y + $b_height + $b_gap}]] -orientation MY
 puts [format "Macro cluster %.3f to %.3f um, A macros at y %.3f um, B stack at y %.3f um" \
     $a0_x [expr {$b_x + $b_width}] $macro_y $b_y]
+
+# Between a macro's top or bottom edge and the tile beside it lie less than
+# three rows, in which M2 and M4 offer a few horizontal tracks beside the M6
+# over the macro. Global routing crowded the wires that cross the cluster
+# into them and overflowed there, so they are blocked on M2 and M4 and the
+# crossing stays on M6.
+set tech [ord::get_db_tech]
+set columns [dict create]
+foreach inst [$block getInsts] {
+    if {![string match fakeram_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set key [list [$box xMin] [$box xMax]]
+    if {[dict exists $columns $key]} {
+        lassign [dict get $columns $key] bottom top
+        dict set columns $key [list [expr {min($bottom, [$box yMin])}] [expr {max($top, [$box yMax])}]]
+    } else {
+        dict set columns $key [list [$box yMin] [$box yMax]]
+    }
+}
+dict for {span extent} $columns {
+    lassign $span west east
+    lassign $extent bottom top
+    foreach layer {M2 M4} {
+        set routing_layer [$tech findLayer $layer]
+        odb::dbObstruction_create $block $routing_layer $west [ord::microns_to_dbu $spine_bottom] $east $bottom
+        odb::dbObstruction_create $block $routing_layer $west $top $east [ord::microns_to_dbu $spine_top]
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Channels
@@ -125,18 +154,6 @@ for {set column 0} {$column < 3} {incr column} {
         set west [[$block findInst u_tile_[expr {$row + $column}]] getBBox]
         set east [[$block findInst u_tile_[expr {$row + $column + 1}]] getBBox]
         set blockage [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
-        $blockage setSoft
-    }
-}
-
-# The strips below and above the cluster carry the wires that cross it, on
-# every layer, so the placer keeps logic out of them.
-foreach {bottom top} [list $spine_bottom $strip_top \
-                           [expr {$strip_top + $macro_part}] $spine_top] {
-    if {$top > $bottom} {
-        set blockage [odb::dbBlockage_create $block \
-            [ord::microns_to_dbu [expr {$a0_x - 2}]] [ord::microns_to_dbu $bottom] \
-            [ord::microns_to_dbu [expr {$b_x + $b_width + 2}]] [ord::microns_to_dbu $top]]
         $blockage setSoft
     }
 }

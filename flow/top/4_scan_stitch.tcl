@@ -7,6 +7,7 @@ source flow/common/open_stage.tcl
 source flow/common/report_stage.tcl
 source flow/common/scan_stitch.tcl
 source flow/top/scan_enable.tcl
+source flow/top/zones.tcl
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -195,6 +196,8 @@ top_scan_enable_tree scan_en BUFx4_ASAP7_75t_R 16 \
 foreach buffer $tile_buffers {
     set_dont_touch [$buffer getName]
 }
+zone_join_buffers
+zone_split_nets BUFx4_ASAP7_75t_R
 global_connect
 
 write_db $layout_dir/$stage.odb

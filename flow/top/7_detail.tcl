@@ -7,10 +7,12 @@ source flow/common/open_stage.tcl
 source flow/common/report_stage.tcl
 
 source flow/top/link_region.tcl
+source flow/top/zones.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 link_region_join
+zone_join_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

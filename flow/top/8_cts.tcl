@@ -9,6 +9,7 @@ source flow/top/open_corners.tcl
 source flow/common/report_stage.tcl
 source flow/top/report_corners.tcl
 source flow/top/link_region.tcl
+source flow/top/zones.tcl
 
 set block [ord::get_db_block]
 
@@ -156,6 +157,7 @@ repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $top(setup_margin)
 repair_timing -hold -hold_margin $top(hold_margin)
 link_region_join
+zone_join_buffers
 detailed_placement
 check_placement -verbose
 global_connect

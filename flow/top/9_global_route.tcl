@@ -9,6 +9,7 @@ source flow/top/open_corners.tcl
 source flow/common/report_stage.tcl
 source flow/top/report_corners.tcl
 source flow/top/link_region.tcl
+source flow/top/zones.tcl
 
 layout_no_noise_repair
 link_input_hold_margin $top(link_hold_margin)
@@ -42,6 +43,7 @@ repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $top(setup_margin)
 repair_timing -hold -hold_margin $top(hold_margin)
 link_region_join
+zone_join_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/reports/${stage}_congestion.rpt
 
@@ -51,6 +53,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $top(setup_margin)
 link_region_join
+zone_join_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/reports/${stage}_congestion.rpt
 check_placement -verbose

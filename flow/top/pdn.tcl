@@ -26,7 +26,11 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+# The M6 straps also cross the macro cluster, where M6 is the only layer
+# that runs east-west, so they stand 10.8 um apart and leave it 96 more
+# tracks. Their pairs at 5.4 um lay on the spine's bottom edge beside A0,
+# where global routing was one track short.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.000
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 7.2  -offset 4.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 7.2  -offset 4.000

@@ -26,3 +26,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Region link holds $members registers"
+
+source flow/top/zones.tcl
+zone_groups

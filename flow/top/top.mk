@@ -87,13 +87,16 @@ tile-views: $(if $(tile_final),$(TILE_STAMP),$(if $(tile_placed),$(TILE_VIEW_LIB
 # makes it a library cell, which is written without parameters. The top
 # takes the RTL's own ACC_ENTRIES, as the tile does.
 TOP_SYNTH   = $(TOP_BUILD)/synth
+
+# Modules placed east of the macro cluster keep their borders in synthesis.
+TOP_KEPT = gather_east link_rx slice_write_east
 TOP_NETLIST = $(TOP_SYNTH)/mxu_top.v
 
 $(TOP_SYNTH)/inputs.hash: $(TOP_FILES) $(TOP_SDC) $(TOP_TILE_DEPENDS) tools/synth.tcl tools/tools.mk FORCE
-	$(call hash_inputs,$(filter-out FORCE,$^),blackbox=mxu_tile)
+	$(call hash_inputs,$(filter-out FORCE,$^),blackbox=mxu_tile kept=$(TOP_KEPT))
 
 $(TOP_NETLIST): $(TOP_SYNTH)/inputs.hash | $(SLOW_LIBS)
-	$(call synthesize,mxu_top,$(TOP_SYNTH),$(TOP_FILES),$(TOP_SDC),,mxu_tile,$(SRAM_LIBS) $(TOP_TILE_LIB))
+	$(call synthesize,mxu_top,$(TOP_SYNTH),$(TOP_FILES),$(TOP_SDC),,mxu_tile,$(SRAM_LIBS) $(TOP_TILE_LIB),$(TOP_KEPT))
 	python3 scripts/vt_share.py $@ > $(TOP_SYNTH)/vt_share.txt
 
 .PHONY: synth-top
@@ -135,18 +138,18 @@ endef
 
 $(eval $(call top_stage,1_floorplan,$(TOP_NETLIST),flow/top/pins.tcl flow/top/pdn.tcl))
 $(eval $(call top_stage,2_scan_swap,$(TOP_BUILD)/1_floorplan.odb,flow/common/scan_swap.tcl))
-$(eval $(call top_stage,3_place_initial,$(TOP_BUILD)/2_scan_swap.odb,flow/top/pins.tcl flow/top/regions.tcl))
-$(eval $(call top_stage,4_scan_stitch,$(TOP_BUILD)/3_place_initial.odb,flow/common/scan_stitch.tcl flow/top/scan_enable.tcl))
+$(eval $(call top_stage,3_place_initial,$(TOP_BUILD)/2_scan_swap.odb,flow/top/pins.tcl flow/top/regions.tcl flow/top/zones.tcl))
+$(eval $(call top_stage,4_scan_stitch,$(TOP_BUILD)/3_place_initial.odb,flow/common/scan_stitch.tcl flow/top/scan_enable.tcl flow/top/zones.tcl))
 $(eval $(call top_stage,5_place,$(TOP_BUILD)/4_scan_stitch.odb))
 $(eval $(call top_stage,6_repair,$(TOP_BUILD)/5_place.odb))
-$(eval $(call top_stage,7_detail,$(TOP_BUILD)/6_repair.odb,flow/top/link_region.tcl))
+$(eval $(call top_stage,7_detail,$(TOP_BUILD)/6_repair.odb,flow/top/link_region.tcl flow/top/zones.tcl))
 
 # ============================================================================
 # Layout from the clock tree to GDS
 # ============================================================================
 
 TOP_CORNERS = flow/top/route_settings.tcl flow/top/open_corners.tcl flow/top/report_corners.tcl \
-              flow/top/link_region.tcl tools/layout_hooks.tcl
+              flow/top/link_region.tcl flow/top/zones.tcl tools/layout_hooks.tcl
 
 $(eval $(call top_stage,8_cts,$(TOP_BUILD)/7_detail.odb,$(TOP_CORNERS)))
 $(eval $(call top_stage,9_global_route,$(TOP_BUILD)/8_cts.odb,$(TOP_CORNERS)))
@@ -254,8 +257,19 @@ top_corner_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS) $(SRAM_LIBS) $(TOP_TILE_LI
 # Flat timing reads the copies whose clock gates pass the clock in shift mode.
 flat_corner_libs = $(call timing_libs,$(if $(filter SS,$(1)),$(SLOW_LIBS),$(TOP_FAST_LIBS))) $(SRAM_LIBS)
 
-.PHONY: check-top check-top-vt check-top-channels check-top-clock check-top-flat
-check-top: check-top-vt check-top-channels check-top-clock check-top-flat check-top-scan check-top-reset
+.PHONY: check-top check-top-vt check-top-channels check-top-crossings check-top-clock check-top-flat
+check-top: check-top-floorplan check-top-vt check-top-channels check-top-crossings check-top-clock check-top-flat \
+           check-top-scan check-top-reset
+
+# Floorplan targets of the specification on the final top, and with
+# TOP_CHECK_DB on any database of the flow.
+TOP_CHECK_DB ?= $(TOP_FINAL_DB)
+
+.PHONY: check-top-floorplan
+check-top-floorplan: $(TOP_CHECK_DB)
+	CHECK_DB=$(TOP_CHECK_DB) CHECK_REPORT=$(TOP_REPORTS)/check_floorplan.txt \
+	  $(call layout,scripts/check_top_floorplan.tcl,$(TOP_BUILD)/logs/check_floorplan.log); \
+	  status=$$?; cat $(TOP_REPORTS)/check_floorplan.txt; exit $$status
 
 check-top-vt: $(TOP_FINAL_V)
 	python3 scripts/vt_share.py $< | tee $(TOP_REPORTS)/vt_share.txt; exit $${PIPESTATUS[0]}
@@ -264,6 +278,19 @@ check-top-channels: $(TOP_FINAL_DB)
 	CHECK_DB=$< CHANNEL_REPORT=$(TOP_REPORTS)/channels.txt \
 	  $(call layout,scripts/top_channels.tcl,$(TOP_BUILD)/logs/channels.log); \
 	  status=$$?; cat $(TOP_REPORTS)/channels.txt; exit $$status
+
+# Nets across each full-height staging macro, on the final top and, as
+# check-top-placed-crossings, on the placed top before the clock tree.
+check-top-crossings: $(TOP_FINAL_DB)
+	CHECK_DB=$< CROSSING_REPORT=$(TOP_REPORTS)/crossings.txt \
+	  $(call layout,scripts/count_crossings.tcl,$(TOP_BUILD)/logs/crossings.log); \
+	  status=$$?; cat $(TOP_REPORTS)/crossings.txt; exit $$status
+
+.PHONY: check-top-placed-crossings
+check-top-placed-crossings: $(TOP_BUILD)/7_detail.odb
+	CHECK_DB=$< CROSSING_REPORT=$(TOP_REPORTS)/crossings_placed.txt \
+	  $(call layout,scripts/count_crossings.tcl,$(TOP_BUILD)/logs/crossings_placed.log); \
+	  status=$$?; cat $(TOP_REPORTS)/crossings_placed.txt; exit $$status
 
 check-top-clock: $(TOP_FINAL_DB) | $(TOP_FAST_LIBS)
 	status=0; \
@@ -340,3 +367,6 @@ signoff-top-timing: $(TOP_FINAL_DB)
 
 # Scan shift and reset simulations
 include flow/top/checks.mk
+
+# Equivalence with the release that this top derives from
+include flow/top/equivalence.mk
