@@ -21,7 +21,7 @@ CI_EXTRA_CHECKS ?= mutants,coverage
 CI_CHECKS        = lock,design,bench$(if $(CI_EXTRA_CHECKS),$(comma)$(CI_EXTRA_CHECKS))
 
 CI_STEPS = tile-signoff top-signoff tile-place tile-placed tile-floorplan tile-equivalence \
-           tile-early top-floorplan top-floorplan-check top-early
+           tile-early top-floorplan top-floorplan-check top-early top-place top-crossings
 
 # Each step after the tile's placement takes the placed database as it is.
 # Marking it old keeps parallel steps from walking the stage hashes at once.
@@ -130,6 +130,17 @@ ci-top-floorplan-check: ci-top-floorplan
 	  CHECK_DB=$(TOP_BUILD)/1_floorplan.odb CHECK_REPORT=$(CI_TOP_FLOORPLAN_DIR)/check_floorplan.txt \
 	  $(call layout,scripts/check_top_floorplan.tcl,$(CI_TOP_FLOORPLAN_DIR)/check_floorplan.log); \
 	  status=$$?; cat $(CI_TOP_FLOORPLAN_DIR)/check_floorplan.txt && exit $$status)
+
+# The top is placed in full, after the early run so that no two makes work
+# in its build folder at once, and the nets across each staging macro are
+# counted on its placed database.
+.PHONY: ci-top-place ci-top-crossings
+ci-top-place: ci-top-early
+	$(call ci_step,top-place,$(MAKE) --no-print-directory $(CI_PLACED) place-top)
+
+ci-top-crossings: ci-top-place
+	$(call ci_step,top-crossings,$(MAKE) --no-print-directory $(CI_PLACED) -o $(TOP_BUILD)/7_detail.odb \
+	  check-top-placed-crossings)
 
 ci-top-early: ci-top-floorplan
 	$(call ci_step,top-early,$(MAKE) --no-print-directory $(CI_PLACED) ci-top-early-run)

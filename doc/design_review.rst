@@ -23,6 +23,8 @@ release 1.2's ReLU bit and of the plan to add it as an ECO (specification
 sections 4.2 and 6, interface sections 4.4, 6 and 7). The ReLU is now part of
 the RTL, and their runs are those of the top's sign-off, whose bench has
 ``test=relu`` and whose fault check plants the eleven ReLU faults.
+Findings DV-1 to DV-4 come from the review of the plan for release 2.0,
+the top laid out by data flow at 2:1 (specification sections 2.1 and 8.2).
 
 1. Findings
 ===========
@@ -344,6 +346,50 @@ The findings are listed below.
      - low
      - Removed.
      - None needed.
+   * - DV-1
+     - The bound of 950 nets across A0 (85% of its free M6 tracks) sat at
+       a fill at which release 1.1's third outline attempt had already
+       overflowed global routing (1,295 nets over 1,512 to 1,600 tracks,
+       81 to 86%), and no fallback outline fitted the area limit.
+     - high
+     - At most 800 nets across each of A0, A1 and the B stack on the placed
+       top, no overflow at the end of global routing, and a named fallback
+       of one 20-row strip at 405.4 x 211.14 um.
+     - The crossing count on every placed attempt and on the final top
+       (``make check-top-placed-crossings``, ``make check-top``), and the
+       router's overflow, in the record of the 2:1 layout attempts: 615,
+       622 and 622 nets and no overflow on the chosen layout.
+   * - DV-2
+     - The slice write data already crosses once, so moving its register
+       saves nothing, and the east copy that does save it (pending slot,
+       running command and spine registers, about 640 flops without reset)
+       can start in a state that differs from its original, which defeats
+       a check that maps registers by name.
+     - medium
+     - The east copy (``slice_write_east``, 653 flops) is fed from the
+       queue's bus, which crosses anyway. Registers that the change does not
+       touch keep their names. The gather's final select keeps the group
+       pipeline's index bit.
+     - ``make equiv-top-release``: the RTL less the east copy's use is
+       proved equal to release 1.2's patched RTL, and a swap of the east
+       select bits fails it. The east copy is covered by the locked
+       testbench alone, in which a stuck bit of it fails 9 of the 12 runs.
+   * - DV-3
+     - Centred on a 411.48 um die, the cluster would move 8.6 um east, and
+       the load path from the link's queue to B1's write pins would grow
+       from about 194 to about 219 um against about 210 um in the budget of
+       section 7.2.
+     - medium
+     - The west edge stays 5.022 um, the extra width goes to the east edge,
+       and the cluster is centred on the tile row, where it stood before.
+     - Setup at SS at global routing and in the top's sign-off; the load
+       paths' lengths are given in the release record.
+   * - DV-4
+     - The plan listed hold at FF only.
+     - low
+     - Hold is met at SS and FF in ``func`` and ``shift``.
+     - The top's sign-off timing, both modes at both corners, and the
+       project's flat timing.
 
 2. Cases found not to hold
 ==========================

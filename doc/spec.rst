@@ -96,9 +96,21 @@ edge. The units and their planned sizes are given below.
      - 1,500
    * - ``slice_gather``
      - top
-     - Slice requests to the tiles, gather as two 64-bit halves with an
-       8-to-1 select each
+     - Slice requests to the tiles, gather as two 64-bit halves: a 4-to-1
+       select of each half across tiles 0, 1, 4 and 5, and the final 2-to-1
+       between west and east
      - 1,300
+   * - ``gather_east``
+     - top
+     - The gather's 4-to-1 select of each half across tiles 2, 3, 6 and 7,
+       east of the macro cluster, without registers
+     - 400
+   * - ``slice_write_east``
+     - top
+     - Copy of the slice write state for tiles 2, 3, 6 and 7, east of the
+       macro cluster: the pending slot's and the running command's data from
+       the queue's bus, and the spine registers
+     - 2,700
    * - ``scaler``
      - top
      - Four lanes of INT32 x UINT16, rounding shift, zero point, saturation,
@@ -499,7 +511,7 @@ split at the tile's pins, as below.
    * - Output
      - 550 ps max, 0 ps min
      - The tile keeps 363 ps from register to pin. The top's wire and its
-       8-to-1 gather select take 550 ps.
+       two gather selects (4-to-1, then 2-to-1) take 550 ps.
 
 7.4 Accumulate loop
 -------------------
@@ -542,62 +554,70 @@ down. A tile's pins take the west 52 um of its edge, so the tiles of the two
 east columns are also turned about the y axis: tiles 0 and 1 stand MX and
 tiles 2 and 3 R180 above the spine, tiles 4 and 5 R0 and tiles 6 and 7 MY
 below it. Every tile's pin-free end then faces the middle of the die. The
-channels between tiles are 221 sites, 11.934 um, within the 12 um limit, and
-the edges are 5.022 um (5 um snapped to the site) at the sides and 2.16 um
-(8 rows) at the top and bottom.
+channels between tiles are 221 sites, 11.934 um, within the 12 um limit, so a
+row of tiles is 4 x 87.102 + 3 x 11.934 = 384.210 um.
 
-The staging macros stand upright in one cluster at the middle of the spine:
-A0, the 20 um A channel, A1, a 4 um gap and the B stack (B0 two rows above
-B1), 74.136 um in all, centred on the die from 160.110 to 234.246 um. Each
-tile beside the cluster loses 31.1 um of its edge to it, and its pins end
-4.0 um before the cluster, so no wire has to reach a tile pin behind a
-macro.
+The staging macros stand upright in one cluster: A0, the 20 um A channel,
+A1, a 4 um gap and the B stack (B0 two rows above B1), 74.136 um in all, from
+160.110 to 234.246 um. The cluster is centred on the row of tiles, not on the
+die, so that the paths from the link's queue to the A and B macros keep the
+lengths of section 7.2. Each tile beside the cluster loses 31.1 um of its
+edge to it, and its pins end 4.0 um before the cluster, so no wire has to
+reach a tile pin behind a macro.
 
-Over a macro the macro itself blocks M1 to M4, and M5 and M7 run north-south,
-so M6 is the only layer on which a wire crosses the cluster. A0 has 1,312 M6
-tracks over its 84 um, of which the 16 pairs of M6 supply straps take 192,
-leaving 1,120. On the placed top 1,295 nets have pins on both sides of A0:
-the slice data of the tiles on the far side of the gather (about 384 after
-its first level), the slice write data to every tile (128), the holding
-registers' write words to the macros (about 300), the A and B elements for
-two tile columns (about 130), the scan enable tree, resets, clocks and
-controls. Since they outnumber the M6 tracks, the spine keeps two strips of
-20 rows (5.4 um) free of logic, one below and one above the cluster, each
-adding about 240 horizontal tracks on M2, M4 and M6. The spine is thus
-20 + 316 + 20 = 356 rows, 96.12 um. The middle 316 rows (85.32 um) hold the
-84 um A macros and the 84.54 um B stack.
+Over a macro the macro itself blocks M1 to M4, and M5 and M7 run
+north-south, so M6 is the only layer on which a wire crosses the cluster. A0
+has 1,312 M6 tracks over its 84 um, of which the M6 supply straps take 96,
+leaving 1,216. The spine's logic is therefore laid out by data flow in three
+zones, so that only the buses that must cross do so:
 
-With these figures a row of tiles is 4 x 87.102 + 3 x 11.934 = 384.210 um
-and the top's outline is 394.254 x 216.540 um, 85,372 um2, 1.82:1. Exactly
-2:1 cannot be reached within the area limit of 85,600 um2 while the macros
-stand upright and the strips carry the wires that cross them. With the
-strips the die is 216.54 um high, and the area limit then allows a width of
-395.3 um at most, 1.83:1, whereas 2:1 would take 93,780 um2. Without the
-strips the die could be 205.74 um high and 2:1 would fit in 84,658 um2 with
-wider side edges, but the wires that cross the cluster then overflow its
-M6 tracks (the attempts are recorded with the layout runs). Turned by 90
-degrees, a macro's M4 pins face north or south, and the router reaches none
-of them (the attempts are recorded with the layout runs).
+- West of the cluster, from the west edge: the link registers and queues
+  within 40 um of the edge, the command sequencer with the slice engine and
+  its spine registers, the scaler, the packer, the ring node, the final
+  gather and the feeders of the two west tile columns.
+- In the A channel, between the A macros' pins: the A load lane, the A
+  holding and read registers and the A bank select.
+- East of the B stack, from 8 um past its pins: the B load lane, the B
+  holding and read registers, the feeders of the two east columns, the east
+  gather and the east copy of the slice write state.
 
-The spine is arranged by data flow. From west to east it holds the link
-registers and queues within 40 um of the west edge, the command sequencer, the
-scaler and the packer, then the macro cluster with the feeders and the gather
-at the spine's middle, and the east half of the distribution. A0 and A1 face
-each other across the A channel, and the B stack's pins face east. The link
-pins occupy the spine's span of the west edge less 10 um at each end. The
-ring pins, the pins of scan chain 15 and the scan pins of the chains that
-begin in the two west tile columns sit on the south edge at the mouth of the
-channel between tiles 4 and 5, the scan pins of the chains that begin in the two east columns at the
-mouth between tiles 6 and 7, and scan_en alone at the middle mouth, which
-opens under the cluster. The top routes signals on M1 to M7.
+The nets that cross are then the queue's bus to the A lane, the B lane and
+the east copy (256), the east gather's two halves (128), the bank selects'
+operands for the other side's feeders (about 130), and controls, addresses,
+resets and scan (about 100), some 620 across each macro. The bound is 800,
+two thirds of A0's free tracks. Each net with loads in more than one zone
+crosses each macro exactly once, through a buffer on each side. M2 and M4
+are blocked in the two or three rows between each macro's top or bottom edge
+and the tile beside it, since the few tracks there crowded and overflowed.
+
+Without strips the spine is the cluster's 316 rows, 85.32 um, and the die is
+2 x 58.050 + 85.32 + 2 x 2.16 = 205.74 um high. At 2:1 it is 411.48 um wide
+(7,620 sites), 84,658 um2 against the limit of 85,600 um2. The west edge
+stays 5.022 um (5 um snapped to the site) beside the link, the east edge
+takes the rest, 22.248 um, and the top and bottom edges are 2.16 um (8 rows).
+Releases 1.1 to 1.3 kept all of the logic west of the cluster, where 1,295
+to 1,376 nets crossed A0, and needed strips of 20 rows beside it, which left
+no more than 1.83:1 within the area limit (the attempts of both outlines are
+recorded with the layout runs). Turned by 90 degrees, a macro's M4 pins face
+north or south, and the router reaches none of them.
+
+A0 and A1 face each other across the A channel, and the B stack's pins face
+east. The link pins occupy the spine's span of the west edge less 10 um at
+each end. The ring pins, the pins of scan chain 15 and the scan pins of the
+chains that begin in the two west tile columns sit on the south edge at the
+mouth of the channel between tiles 4 and 5, the scan pins of the chains that
+begin in the two east columns at the mouth between tiles 6 and 7, and
+scan_en alone at the middle mouth, which opens under the cluster. The top
+routes signals on M1 to M7.
 
 9. Power grid
 =============
 
 Tiles use M1 and M2 rails with M5 and M6 straps and present their supplies as M6
 pins. The top's rows have the same rails and M5 and M6 straps (0.12 and
-0.288 um wide, 5.4 um apart), and its M6 straps also run over the staging
-macros, where they take 192 of the 1,312 M6 tracks over A0. The top adds M7 straps (0.544 um wide, 10.8 um apart), which also reach
+0.288 um wide, M5 5.4 um and M6 10.8 um apart), and its M6 straps also run
+over the staging macros, where they take 96 of the 1,312 M6 tracks over A0.
+The top adds M7 straps (0.544 um wide, 10.8 um apart), which also reach
 the tiles' M6 pins, and an M8 and M9 mesh (1.6 um straps, 7.2 um apart) that
 carries the power. Over the staging macros, M5 straps 1.08 um apart
 cross the macros' M4 supply stripes. The static drop limit of 3% is shared as 1.0%
