@@ -308,3 +308,30 @@ Area is the die area. The record of each run gives its cause and details.
      - incremental, 0 markers after detailed routing
      - 0
      - 85,372
+   * - top
+     - 2:1 outline, zones and split crossing nets, attempt 7 of top_outline_2_0.rst
+     - 9_global_route
+     - -32.0
+     - -270.7
+     - 10.2
+     - 857
+     - not routed
+     - 84,658
+   * - top
+     - 2:1 outline, logic with the registers it feeds, attempt 9 of top_outline_2_0.rst
+     - 12_final
+     - 0.9
+     - 0
+     - 8.9
+     - 9
+     - 0
+     - 84,658
+   * - top
+     - 2:1 outline, fewest crossings, M6 straps at 10.8 um, attempt 12 of top_outline_2_0.rst (release 2.0's layout)
+     - 12_final
+     - 7.6
+     - 0
+     - 10.6
+     - 0
+     - 0
+     - 84,658

@@ -350,7 +350,11 @@ TOP_SIGNOFF_CHECKS = lock design bench coverage mutants gatesim size equiv rtl s
                      placement macros grid routing antenna power ir lvs corners parasitics slack clocks \
                      electrical sdc constrained exceptions rebuilt levels goals faults record
 TOP_SIGNOFF_TIMEOUT ?= 7200
-signoff_top = timeout $(TOP_SIGNOFF_TIMEOUT) signoff run signoff/mxu_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+# The fault check builds one bench a job, each of up to 4.9 GiB, beside the
+# sign-off command's own 9.6 GiB (release 1.3's run record), so the top's
+# fourteen faults get six jobs at most on a machine of 47 GiB.
+TOP_SIGNOFF_JOBS = $(if $(filter-out 1 2 3 4 5 6,$(THREADS)),6,$(THREADS))
+signoff_top = timeout $(TOP_SIGNOFF_TIMEOUT) signoff run signoff/mxu_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-top signoff-top-nodrc signoff-top-drc signoff-top-timing
 signoff-top: $(TOP_GDS)
