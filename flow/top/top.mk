@@ -374,3 +374,6 @@ include flow/top/checks.mk
 
 # Equivalence with the release that this top derives from
 include flow/top/equivalence.mk
+
+# Picture of the global-route demand
+include flow/top/route_map.mk
