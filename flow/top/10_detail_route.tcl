@@ -12,6 +12,20 @@ source flow/top/report_corners.tcl
 set_routing_layers -signal $top(signal_layers) -clock $top(clock_layers)
 lassign [split $top(signal_layers) -] bottom top_layer
 
+# The M2 and M4 blockages beside the staging macros steer global routing
+# onto M6. They end on the macros' edges, within the M4 spacing of the
+# lowest and highest pins, so they are taken out before detailed routing,
+# which follows the global routes.
+set removed 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    set layer [[[$obstruction getBBox] getTechLayer] getName]
+    if {$layer in {M2 M4}} {
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+    }
+}
+puts "Routing blockages on M2 and M4 removed: $removed"
+
 detailed_route \
     -bottom_routing_layer $bottom \
     -top_routing_layer $top_layer \
