@@ -29,9 +29,9 @@ shift mode needs the same.
 1. Outline and pins
 ===================
 
-The block is 394.254 x 216.540 um (85,372 um2), with its origin at the lower
-left corner. Its pins sit on two edges, and the LEF abstract is the source of
-every coordinate. The placement by edge is given below.
+The block is 411.480 x 205.740 um (84,658 um2, 2:1), with its origin at the
+lower left corner. Its pins sit on two edges, and the LEF abstract is the
+source of every coordinate. The placement by edge is given below.
 
 .. list-table::
    :header-rows: 1
@@ -42,11 +42,19 @@ every coordinate. The placement by edge is given below.
      - Span
    * - ``clk``, ``rst_n``, ``link_*`` (428 pins)
      - West, M4
-     - The spine's span less 10 um at each end, 70.2 to 146.3 um from the
+     - The spine's span less 10 um at each end, 70.2 to 135.4 um from the
        south edge
-   * - ``ring_*``, ``scan_*`` (101 pins)
+   * - ``ring_*``, ``scan_in[15]``, ``scan_out[15]`` and the scan pins of
+       chains 0 to 7 (86 pins)
      - South, M5
-     - The mouths of the three channels between the lower tiles
+     - The mouth between tiles 4 and 5, 92.2 to 104.0 um from the west edge
+   * - ``scan_en``
+     - South, M5
+     - The middle mouth, 191.2 um from the west edge
+   * - Scan pins of chains 8 to 14 (14 pins)
+     - South, M5
+     - The mouth between tiles 6 and 7, 290.3 to 302.1 um from the west
+       edge
    * - ``VDD``, ``VSS``
      - M9 straps
      - 1.6 um wide, 7.2 um apart, across the whole die
@@ -61,10 +69,9 @@ cluster may route over it only above M9.
 port budgets count from the mean clock arrival at the unit's link registers, so
 the cluster's tree must deliver ``clk`` to the cores' link registers at the
 same time. The insertion delay from the ``clk`` pin to those registers is given
-in the block's Liberty view and in the release figures. In the top's whole
-sign-off run the mean arrival of clk at its 439 link port registers was
-434 ps at SS, 329 ps at TT and 270 ps at FF, with every port register within
-24 ps of it. ``ring_clk`` is the
+in the block's Liberty view and in the release record's figures of the
+hand-off check, which reads the mean arrival of clk at the 439 link port
+registers at each corner. ``ring_clk`` is the
 register ring's clock at 4.0 ns and enters on the south edge. The two clocks
 are asynchronous, and the block crosses between them internally.
 
@@ -115,12 +122,13 @@ beat only with a credit. The ring master sends the block no write or commit
 between a commit and its return, and commits again after any ``rst_n`` that
 the ring did not see.
 
-From release 1.2, bit 13 of a channel's shift and zero point field (``field``
-= 1) enables ReLU for that channel (Orchid-MXU interface document, sections
-4.4 and 6.1). The bit resets to 0, which keeps the scaling of earlier
-releases. It is committed with the table like the other fields, and a read of
-the field returns it. Release 1.1 ignored the bit, so software written for it
-must clear the bit in every write of the field.
+Bit 13 of a channel's shift and zero point field (``field`` = 1) enables
+ReLU for that channel (Orchid-MXU interface document, sections 4.4 and 6.1).
+It is part of the block's function in the RTL, as it was of release 1.2's
+ECO. The bit resets to 0, which gives plain scaling. It is committed with the
+table like the other fields, and a read of the field returns it. Release 1.1
+ignored the bit, so software written for it must clear the bit in every
+write of the field.
 
 5. Power
 ========
