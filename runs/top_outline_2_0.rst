@@ -101,6 +101,14 @@ Overflow is the router's own figure at the end of global routing.
        the incremental routes of repair left none. Setup +9.1 ps, hold
        +9.9 ps. Chosen.
 
+The top's sign-off on attempt 12 then counted three M4 wires of the lowest
+and highest macro pins within the spacing rule of the M2 and M4 blockages,
+which end on the macros' edges. Blockages that end 0.1 um short left global
+routing two tracks over in the slivers, so the release's layout keeps
+attempt 12's blockages for global routing and removes them before detailed
+routing; its global routing, placement and timing are attempt 12's, and the
+sign-off's routing check passes on it.
+
 Attempts 2 to 6 were steps toward the zone rules rather than outlines of
 their own. The three well-founded outlines are attempts 7, 9 and 12, and
 the last met both bounds, so the named fallback (one 20-row strip at

@@ -10,174 +10,170 @@ on ASAP7 at 1.0625 GHz (941 ps). Eight identical tiles (`mxu_tile`) each
 compute a 2x8 slice of a 16x8 outer product into wrapping INT32 accumulators,
 128 MACs per cycle in all. The top (`mxu_top`) holds the tiles, four staging
 SRAMs in two banks, the credit-based core link, the command sequencer, a
-four-lane scaler that turns accumulators into INT8 results, and a register ring
-node that loads the scaler's channel table.
+four-lane scaler with a per-channel ReLU that turns accumulators into INT8
+results, and a register ring node that loads the scaler's channel table.
 
-## Main: release 2.0 in progress
+![mxu_top floorplan](runs/top_layout.png)
 
-Main is on its way to release 2.0, a derivative of the top laid out by data
-flow at 2:1. Its first step folds release 1.2's per-channel ReLU into the RTL:
-the RTL, the reference model and the testbench now hold the change that the
-ECO's patches made, the testbench has twelve runs with `test=relu`, and the
-top's sign-off configuration plants the eleven ReLU faults beside its three
-credit and reset faults. The ECO's patches, its make file and its sign-off
-configuration have left main. Until release 2.0 is declared, the delivered
-design is release 1.3, and the sections below describe it. Its make targets
-(`make check-relu` and the other ECO targets among them) exist at its own
-commit `bef294f`, from which it rebuilds with `make signoff`.
+The picture shows the final top of release 2.0 (`make runs/top_layout.png`,
+drawn from the final DEF by `scripts/floorplan_picture.py`): the eight tiles
+with their pin spans, the staging macros A0, A1, B0 and B1 upright at the
+middle of the spine, the registers coloured by module, and the pins. Routing
+is left out. The logic that serves the two west tile columns lies west of
+the macros, the A lane and A holding registers lie between the A macros, and
+the B lane, the B registers, the east feeders, the east gather and the east
+copy of the slice write state lie east of the B stack. The global-route
+demand of the same top is drawn in runs/top_route_map.png.
 
-![mxu_top floorplan](runs/top_layout_relu.png)
+## Status
 
-The picture shows the final top of release 1.2, the ECO's layout (`make
-runs/top_layout_relu.png`, drawn from the final DEF by
-`scripts/floorplan_picture.py`): the eight tiles with their pin spans, the
-staging macros A0, A1, B0 and B1 upright at the middle of the spine, the
-strips below and above them that carry the wires crossing the macros, the
-registers coloured by module, and the pins. Routing is left out. The ECO's
-203 cells lie among the scaler's and the ring node's, west of the macros.
-Release 1.1's top is drawn in runs/top_layout.png.
+Release 2.0 is signed off at commit `cdca969` but not yet declared, because
+its hand-off check fails (runs/release_2_0.rst, verdict lines in
+runs/release_2_0_excerpt.txt). Until it is declared, the delivered design
+is release 1.3.
+
+- Closed: from a fresh clone of `cdca969` beside a copy of the locked
+  files, one `make signoff` at THREADS=8 ran to the end in one go, with the
+  lock and record checks counted and no `--record`: `SIGNOFF PASS mxu_tile:
+  28 passed` and `SIGNOFF PASS mxu_top: 31 passed`, and every own check of
+  the tile and the top passed. The tile's final DEF keeps its SHA-256
+  (`c49c351c...`), and the top's is `fd7500ad...`. The run took 6,000 s,
+  and its peak memory, measured around `make signoff`, was 39.9 GiB of 47.2
+  GiB. CI on the same commit passed 14 of 14 steps in 1,165 s.
+- Open: `make handoff check-handoff` then ended in `check-handoff: FAIL`.
+  19 of its 22 reports pass, the constraints of both levels and modes
+  among them, but the top's three timing views give five link input hold
+  arcs (`link_in_valid`, `link_in_cmd[31]`, `link_in_data[0]`,
+  `link_in_data[255]`, `link_out_credit`) 51 to 79 ps more slack than
+  sign-off, beyond the check's tolerance of 15% of the clock insertion plus
+  10 ps by 1 to 4 ps. The view is optimistic there, so it is not yet fit
+  for the cluster's hold timing of the link. Sign-off's own hold on those
+  paths is positive (+23.1 ps at FF at the least).
+
+The commits after `cdca969` change only the README and the records.
+
+Releases 1.0 to 1.3 are commits `e3a902c`, `b097630`, `a1ec717` and
+`bef294f`. Release 1.3 rebuilds from its own commit as described under
+Building and checking.
+
+What stays open is listed in `signoff/pending` and in the run records.
+`signoff/pending` holds no row.
+
+- The east copy of the slice write state (`slice_write_east`, 653 flops
+  without reset) is covered by the locked testbench alone. Before its first
+  load it differs from the registers it mirrors, so no check that maps
+  registers proves it; `make equiv-top-release` proves the rest of the RTL
+  equal to release 1.2's patched RTL (design review DV-2).
+- The one surviving mutant is the load lane's control mutant that holds
+  `read_pointer == write_pointer` at 1, which differs only in states that a
+  two-entry ring never reaches (runs/top_signoff.rst, section 7); the
+  mutants drawn in the new modules were caught (runs/release_2_0.rst).
+- Two deliberate faults of the ReLU change are equivalent by reasoning, not
+  by proof, and are not listed as faults (runs/eco_relu.rst, section 6).
+- The top's DRC ran on the windows that the sign-off command draws. The
+  staging macros have no layout in the kit and are black boxes with typical
+  timing only, so their power, timing and IR figures are estimates.
+- The rule that places a commit's table again after `rst_n`, when its
+  request rises after the reset ends, was met by 2 commits in
+  `test=reset_ring`, and the design took neither; the status check of the
+  both-resets cases with the request open has not been seen to fail by
+  itself. The ring phase of each run is fixed by its seed.
+- The hand-off parasitics are the flow's own extraction, one for all three
+  corners, and the flow repairs hold with both corners loaded, so the link
+  inputs carry a further hold margin of 9 ps in the flow.
+- Flat timing across the hierarchy leaves +6.8 ps of setup at SS in
+  `func`, and the sign-off +11.5 ps: the exit and entry buffers of the nets
+  across the cluster take part of release 1.3's margin.
+- The zone rules of the layout name registers of the RTL by pattern; a
+  renamed register falls back to the vote of its neighbours
+  (runs/top_outline_2_0.rst, section 4).
+- Peak memory was measured for the whole run, not for each level.
 
 ## Targets and results
 
 The table gives each target of the requirements against the measured result,
 with the run that measured it. The figures come from the release run of
-release 1.3, commit `bef294f` (runs/release_1_3.rst): from a fresh clone
-beside a copy of the locked files, one `make signoff` rebuilt the tile,
-release 1.1's top and the ECO and ran their whole sign-off runs, DRC
-included, and the project's own checks on the same layouts, and `make
-handoff check-handoff` read the hand-off back. The layouts are release
-1.2's, and so are the layout figures. The Top column is the ECO's layout,
-which is the delivered top; release 1.1's top figures are in
-runs/release_1_1.rst. `runs/signoff.csv` holds the figures that the whole
-sign-off runs compare against; the release run compared every one of them
-and none had moved.
+release 2.0, commit `cdca969` (runs/release_2_0.rst): from a fresh clone
+beside a copy of the locked files, one `make signoff` rebuilt the tile and
+the top and ran their whole sign-off runs, DRC included, and the project's
+own checks on the same layouts. The tile's figures are unchanged from release
+1.3, whose layout it keeps. `runs/signoff.csv` holds the figures that the
+whole sign-off runs compare against, renewed for the top's new layout.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
 | Clock `clk` | 941 ps | 941 ps | 941 ps | sign-off |
-| Setup slack, SS 0.63 V 100 C, OCV 5% | >= 0 | +55.8 ps | +18.6 ps | sign-off, `slack` |
-| Hold slack, FF and SS | >= 0 | +10.4 ps (FF) | +8.9 ps (FF) | sign-off, `slack` |
-| Flat timing across the hierarchy, func and shift | >= 0 | | +18.1 ps setup SS, +10.1 ps hold FF | `make check-relu` |
+| Setup slack, SS 0.63 V 100 C, OCV 5% | >= 0 | +55.8 ps | +11.5 ps | sign-off, `slack` |
+| Hold slack, SS and FF, func and shift | >= 0 | +10.4 ps (FF) | +34.8 ps SS, +10.0 ps FF, both modes | sign-off, `slack` |
+| Flat timing across the hierarchy, func and shift | >= 0 | | +6.8 ps setup SS, +10.6 ps hold FF | `make check-top` |
 | Sustained MACs per cycle (requirement 8) | >= 126 | | 127.57 | bench `test=workload` |
 | Row readout latency | <= 14 cycles | | 14 | bench `test=latency` |
-| SLVT share of cells | <= 25% | 4.6% | 12.2% | `scripts/vt_share.py` |
+| SLVT share of cells | <= 25% | 4.6% | 11.4% | `scripts/vt_share.py` |
 | Starting utilization of the tile | 54% | 54.2% | | floorplan report |
-| Top outline | about 2:1 | | 394.3 x 216.5 um, 1.82:1 | `scripts/check_top_floorplan.tcl` |
-| Die area (locked at RTL freeze) | 5,060 um2 tile, 85,600 um2 top | 5,056 um2 | 85,372 um2 | sign-off, `goals` |
-| Channels between tiles | <= 12 um | | 11.934 um | `make check-relu` |
-| Clock skew, registers from the mean arrival | <= 47 ps | 5.0 ps SS, 3.7 ps FF | 20.1 ps SS, 15.3 ps FF | `make check-tile-clock`, `make check-relu` |
-| Static IR drop | 1.0% tile, 2.0% top | 0.31% | 1.14% | sign-off, `ir` |
+| Top outline | 2:1 | | 411.480 x 205.740 um, 2.000:1 | `scripts/check_top_floorplan.tcl` |
+| Die area (locked at RTL freeze) | 5,060 um2 tile, 85,600 um2 top | 5,056 um2 | 84,658 um2 | sign-off, `goals` |
+| Nets across each staging macro, placed top | <= 800 | | 615 A0, 622 A1, 622 B stack | `scripts/count_crossings.tcl` |
+| Global-route overflow of the top | 0 | | 0 | layout, 9_global_route |
+| Channels between tiles | <= 12 um | | 11.934 um | `make check-top` |
+| Clock skew, registers from the mean arrival | <= 47 ps | 5.0 ps SS, 3.7 ps FF | 29.1 ps SS, 17.0 ps FF | `make check-tile-clock`, `make check-top` |
+| Static IR drop | 1.0% tile, 2.0% top | 0.31% | 1.40% | sign-off, `ir` |
 | Routing layers | M1-M6 tile, M1-M7 top | M2-M6 | M2-M7, supply M8-M9 | sign-off, `routing` |
-| Cells | about 26,000 a tile, 18,000 top logic | 16,457 | 25,090 | synthesis |
-| Placed cells of the unit, final layouts | about 226,000 | 18,268 a tile | 40,795 top, 186,939 in all (201,608 with taps) | final stage reports |
+| Cells | about 26,000 a tile, 18,000 top logic | 16,457 | 26,677 | synthesis |
+| Placed cells of the unit, final layouts | about 226,000 | 18,268 a tile | 46,447 top, 192,591 in all | final stage reports |
 | Coverage, lines and branches | >= 90% | | 100%, 100% | sign-off, `coverage` |
 | Mutants caught, all and control | 26/30, 14/20 | 27/30, 19/20 | 30/30, 19/20 | sign-off, `mutants` |
 
-The outline is 1.82:1 and not exactly 2:1. The staging macros stand upright
-in the spine, because the router reaches none of a turned macro's pins, and
-over an upright macro only M6 runs east-west. The wires that cross the macro
-cluster outnumber A0's free M6 tracks (1,295 against 1,120), so the spine
-keeps a 5.4 um strip below and above the cluster for them. With the strips
-the die is 216.54 um high, and the area limit of 85,600 um2 then allows
-1.83:1 at most. Without them the top did not route (runs/top_outline_1_1.rst).
+## Release 2.0
 
-## Status
+Release 2.0 is a derivative of the top laid out by data flow at 2:1, with
+release 1.2's per-channel ReLU folded into the RTL. The tile, its RTL and
+its layout are unchanged. What changed (runs/top_outline_2_0.rst and the
+specification's sections 2.1, 8.2 and 9):
 
-Release 1.3 is commit `bef294f`. It changes the testbench, its reference
-model, the interface document and the records, and leaves the design and
-its layouts alone (Release 1.3 below). Its release run is described in
-runs/release_1_3.rst, with the verdict lines in
-runs/release_1_3_excerpt.txt:
+- The ReLU is part of the RTL, the model and the bench: the bench has
+  twelve runs with `test=relu`, and the top's sign-off plants the eleven
+  ReLU faults beside the three credit and reset faults. The ECO's patches,
+  make file and sign-off configuration left main.
+- The gather's first level for tiles 2, 3, 6 and 7 is its own
+  combinational instance east of the macro cluster (`gather_east`), and
+  only its two halves cross to the final select, whose register stays in
+  readout cycle 5.
+- An east copy of the slice write state (`slice_write_east`, 653 flops)
+  takes the queue's bus, which crosses the cluster for the load lanes
+  anyway, so no slice write word crosses it. Every existing register
+  keeps its name.
+- The floorplan has no strips: the spine is the cluster's 316 rows and the
+  die 411.480 x 205.740 um, with the cluster centred on the tile row as
+  before. The spine's logic lies in three zones (west, A channel, east),
+  every net across zones crosses each macro once, M2 and M4 are blocked
+  in the slivers beside the macros, and the M6 straps stand 10.8 um apart.
+- New checks: the crossing count (at most 800 nets across each
+  full-height macro, in `make check-top` and in CI on the placed top), the
+  floorplan check's 2:1 within 1%, area, spine and cluster targets, and
+  `make equiv-top-release` against release 1.2's patched RTL.
 
-- From a fresh clone beside a copy of the locked files, one `make signoff`
-  at THREADS=8 ran to the end in one go: `SIGNOFF PASS mxu_tile: 28
-  passed`, `SIGNOFF PASS mxu_top: 31 passed` and `SIGNOFF PASS
-  mxu_top_relu: 32 passed`, with the lock and record checks counted at each
-  level, and every own check of the tile, the top and the ECO passed. The
-  record check compared every figure with `runs/signoff.csv`, which was not
-  renewed, because no figure moved.
-- `make handoff check-handoff` then read the hand-off back:
-  `check-handoff: PASS`, 22 reports, the constraints within 2.6 ps of the
-  sign-off timing.
-- The final DEFs keep release 1.2's SHA-256 sums (tile `c49c351c...`,
-  release 1.1's top `57fd5e17...`, the ECO `d9b24dcd...`).
-- The run's peak memory, measured by `scripts/peak_memory.py` around `make
-  signoff`, was 41.2 GiB of 47.2 GiB, in the ECO's fault check with six
-  bench compiles. The ECO's sign-off keeps its cap of six jobs, which this
-  measurement now supports: one more compile would not fit.
+The figures of release 2.0 against release 1.3 are listed below. Release
+1.3's are those of its delivered top, the ECO's layout, from its release run
+and its records; figures that its records do not keep are marked so.
 
-The commits after `bef294f` change only the README, the records and a
-comment in the ECO's make file that cites the memory peak.
-
-What stays open is listed in `signoff/pending` and in the run records.
-`signoff/pending` holds no row.
-
-- The top's DRC ran on the windows that the sign-off command draws. The
-  staging macros have no layout in the kit and are black boxes, so their
-  power, timing and IR figures are estimates.
-- One control mutant of the load lane's accept term survives: it holds
-  `read_pointer == write_pointer` at 1, which differs only in states that a
-  two-entry ring never reaches (argument in runs/top_signoff.rst, section
-  7), and the command's proof did not settle it.
-- Two deliberate faults of the ReLU change are equivalent by reasoning, not
-  by proof, and are not listed as faults (runs/eco_relu.rst, section 6).
-- The rule that places a commit's table again after `rst_n`, when its
-  request rises after the reset ends, was met by 2 commits in
-  `test=reset_ring`, and the design took neither, so no run shows a table
-  that only this rule allows. The status check of the both-resets cases
-  with the request open has not been seen to fail by itself: the fault that
-  takes such a request is caught by the table checks first.
-- The ring phase of each run is fixed by its seed, so the sweeps cover each
-  `clk` and ring cycle of a transfer at one sub-cycle phase per run, and
-  the gate-level simulations repeat those phases.
-- The hand-off parasitics are the flow's own extraction, one for all three
-  corners since the kit's extraction rules hold one corner. Against the
-  sign-off's extraction they give the tile's setup a few ps lower at SS
-  (doc/integration.rst, section 7).
-- The flow repairs hold with both corners loaded, and its mean clock arrival
-  at FF lies about 5 ps from that of one-corner timing, so the link inputs
-  carry a further hold margin of 9 ps in the flow rather than a repair in
-  one-corner sessions.
-- The cut through the macro cluster has a thin margin: global routing ends
-  with 868 tracks over, one track at many edges along the strips,
-  which detailed routing clears. The ECO adds no net across the cluster.
-
-The RTL is frozen at commit `b6bed6d`. The ECO's RTL changes are patches
-in `eco/`; later RTL changes need a reason from a report, a review finding
-or a failing test.
-
-What is closed:
-
-- The specification (`doc/spec.rst`, `doc/interface.rst`, whose section
-  3.3 gives the cycle in which the queue head is taken and so each credit's
-  edge), the design review table (`doc/design_review.rst`, the ECO's
-  findings RL-1 to RL-11 included, RL-1 now run) and the integration notes
-  (`doc/integration.rst`).
-- The RTL of both levels, the reference model and the testbench, and the
-  ECO's patches of them. All runs pass, with coverage at 100% of lines and
-  branches at the top, 30 of 30 mutants caught, 3 of 3 deliberate faults of
-  the top's credit and reset checks and 11 of 11 of the ReLU change caught.
-- Both resets at their minimum lengths in each ring cycle of a table
-  transfer, at 11 phases of `rst_n`, with the design review's RL-1 case
-  judged, and `rst_n` in each `clk` cycle between sending a commit and its
-  sampling, in `test=reset_ring` and in the ECO's `test=relu`.
-- Both levels laid out to GDS with their own scripts, from synthesis through
-  floorplan, scan, placement, clock tree, routing, a hold ECO at the top and
-  fill, and the ReLU ECO on the routed top, and all three signed off.
-- The tile's hand-off views (LEF abstract and SS, TT and FF Liberty), which
-  the top is built from.
-- `make handoff` builds every hand-off view of the tile and of the ECO's
-  top into `build/handoff` with a manifest, and `make check-handoff` reads
-  the top's views back (pins against ports, edges and layers, each
-  Liberty's link arcs against the sign-off figures, SPEF annotation, GDS
-  cells against the LEF outlines, and each level's constraints of both
-  modes at each corner, read without the sign-off command's SDC helper,
-  against the sign-off's worst slacks and reference arrivals within 5 ps)
-  and passes.
-- The release runs of `make signoff` and `make handoff check-handoff` from
-  one fresh clone of each release commit (runs/release.rst,
-  runs/release_1_1.rst, runs/release_1_2.rst, runs/release_1_3.rst), the
-  last in one go.
+| Figure | Release 1.3 | Release 2.0 | Run |
+|---|---|---|---|
+| Outline and area | 394.254 x 216.540 um, 1.82:1, 85,372 um2 | 411.480 x 205.740 um, 2.000:1, 84,658 um2 | floorplan check |
+| Nets across A0, A1, B stack (placed top) | 1,376, 908, 904 | 615, 622, 622 | `scripts/count_crossings.tcl` |
+| Of them: queue bus, east gather, bank selects, the rest (A0) | (all logic west of the cluster) | 257, 129, 129, 100 | `scripts/count_crossings.tcl` |
+| Global-route overflow at the end | 868 tracks | 0 | 9_global_route |
+| Setup, func SS | +18.6 ps | +11.5 ps | sign-off, `slack` |
+| Hold, func and shift, SS / FF | not kept / +8.9 ps | +34.8 ps / +10.0 ps | sign-off, `slack` |
+| Setup, shift SS | not kept | +733.8 ps | sign-off, `slack` |
+| Flat timing, func SS setup, FF hold | +18.1 ps, +10.1 ps | +6.8 ps setup SS, +10.6 ps hold FF | `make check-top` |
+| Power on the sustained workload | 91.06 mW | 91.67 mW | sign-off, `power` |
+| Static IR drop | 1.14% | 1.40% | sign-off, `ir` |
+| SLVT share of the top | 12.21% | 11.39% | `scripts/vt_share.py` |
+| Cells, synthesized and placed | 25,090, 40,795 | 26,665, 46,448 | synthesis, final stage report |
+| Row latency, MACs per cycle | 14, 127.57 | 14, 127.57 | bench |
+| CI (`.ci/run`, fresh clone, empty HOME) | 1,348 s | 1,165 s | CI trial |
+| `make signoff`, wall time | 10,824 s (three levels) | 6,000 s (two levels) | release run |
+| Peak memory of `make signoff` | 41.2 GiB | 39.9 GiB | `scripts/peak_memory.py` |
 
 ## Release 1.3
 
@@ -307,17 +303,29 @@ The test command, which CI runs on every landing, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage checks
-at both levels, the lock, design and bench checks of the ECO on its patched
-copy, the tile's flow through placement with its placement,
+at both levels, the tile's flow through placement with its placement,
 floorplan and scan checks, the equivalence of the placed tile with its RTL,
-the early sign-off of both levels, and the top's floorplan check.
+the early sign-off of both levels, the top's floorplan check, and the top's
+flow through placement with the count of the nets that cross each staging
+macro.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, the ECO
-included, runs the sign-off command on the tile, the top and the ECO
-(`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), and
-runs the project's own checks on each layout: scan shift through every chain, the four-state reset check, flat
-timing across the hierarchy, SLVT share, utilization, channel widths, clock
-skew and insertion delay.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+sign-off command on the tile and on the top (`SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`), and runs the project's own checks on each layout: the
+floorplan, scan shift through every chain, the four-state reset check, flat
+timing across the hierarchy, SLVT share, channel widths, the nets across
+each staging macro, clock skew and insertion delay. `make equiv-top-release`
+proves the top's RTL, less the use of its east copy of the slice write
+state, equal to release 1.2's patched RTL, and `make handoff check-handoff`
+builds the hand-off and reads it back.
+
+Release 1.3 rebuilds from its own commit: `git checkout bef294f`, then
+`make signoff` and `make handoff check-handoff` as its README says. Its
+make files still hold the ECO of release 1.2, which builds the delivered top
+of that release. Its lock check was signed off against the locked limits
+alone, and it fails against the later lock that also holds the testbench
+and the model, which release 2.0 folds in; the other checks are as they
+were.
 
 ## Layout of the repository
 
@@ -326,9 +334,8 @@ skew and insertion delay.
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/`, `tb/` | Reference model and self-checking testbench |
 | `constraints/` | SDC of each level and mode |
-| `flow/` | Layout stages of the tile and the top, the ECO, and shared scan scripts |
-| `eco/` | Patches of the RTL, model and bench for the ECO of release 1.2 |
-| `faults/` | Deliberate faults of the top, planted by its sign-off |
+| `flow/` | Layout stages of the tile and the top, the top's zones and equivalence run, and shared scan scripts |
+| `faults/` | Deliberate faults of the top, planted by its sign-off, and the equivalence run's bad input |
 | `tools/` | Tool command lines, layout hooks, the synthesis script and the tool notes |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `designs/` | Design descriptions read by the sign-off command |
