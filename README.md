@@ -119,7 +119,7 @@ whole sign-off runs compare against, renewed for the top's new layout.
 | Static IR drop | 1.0% tile, 2.0% top | 0.31% | 1.40% | sign-off, `ir` |
 | Routing layers | M1-M6 tile, M1-M7 top | M2-M6 | M2-M7, supply M8-M9 | sign-off, `routing` |
 | Cells | about 26,000 a tile, 18,000 top logic | 16,457 | 26,677 | synthesis |
-| Placed cells of the unit, final layouts | about 226,000 | 18,268 a tile | 46,447 top, 192,591 in all | final stage reports |
+| Placed cells of the unit, final layouts | about 226,000 | 18,268 a tile | 46,448 top, 192,592 in all | final stage reports |
 | Coverage, lines and branches | >= 90% | | 100%, 100% | sign-off, `coverage` |
 | Mutants caught, all and control | 26/30, 14/20 | 27/30, 19/20 | 30/30, 19/20 | sign-off, `mutants` |
 
@@ -176,6 +176,10 @@ and its records; figures that its records do not keep are marked so.
 | Peak memory of `make signoff` | 41.2 GiB | 39.9 GiB | `scripts/peak_memory.py` |
 
 ## Release 1.3
+
+The make targets and files that the sections of releases 1.0 to 1.3 name
+(the ECO's `make relu-src`, `make eco-relu` and `make check-relu` among them)
+exist at the commits of those releases.
 
 Release 1.3 is commit `bef294f`. It changes the testbench, its reference
 model, the interface document and the records, and leaves the design and
