@@ -118,7 +118,7 @@ whole sign-off runs compare against, renewed for the top's new layout.
 | Clock skew, registers from the mean arrival | <= 47 ps | 5.0 ps SS, 3.7 ps FF | 29.1 ps SS, 17.0 ps FF | `make check-tile-clock`, `make check-top` |
 | Static IR drop | 1.0% tile, 2.0% top | 0.31% | 1.40% | sign-off, `ir` |
 | Routing layers | M1-M6 tile, M1-M7 top | M2-M6 | M2-M7, supply M8-M9 | sign-off, `routing` |
-| Cells | about 26,000 a tile, 18,000 top logic | 16,457 | 26,677 | synthesis |
+| Cells | about 26,000 a tile, 18,000 top logic | 16,457 | 26,665 | synthesis, sign-off `size` |
 | Placed cells of the unit, final layouts | about 226,000 | 18,268 a tile | 46,448 top, 192,592 in all | final stage reports |
 | Coverage, lines and branches | >= 90% | | 100%, 100% | sign-off, `coverage` |
 | Mutants caught, all and control | 26/30, 14/20 | 27/30, 19/20 | 30/30, 19/20 | sign-off, `mutants` |
