@@ -279,7 +279,7 @@ check-tile-final: $(TILE_FINAL_DB)
 	$(MAKE) check-tile-floorplan TILE_CHECK_DB=$(TILE_FINAL_DB)
 
 check-tile-vt: $(TILE_FINAL_V)
-	python3 scripts/vt_share.py $< | tee $(TILE_DIR)/reports/vt_share.txt
+	python3 scripts/vt_share.py $< | tee $(TILE_DIR)/reports/vt_share.txt; exit $${PIPESTATUS[0]}
 
 check-tile-scan: $(TILE_SCAN_NETLIST) $(TILE_SIM)/cells_L.v $(TILE_SIM)/cells_SL.v check-tile-final
 	$(call tile_file_list,$(TILE_SIM)/scan.f,$(TILE_SCAN_NETLIST),scripts/tile_scan_tb.sv)
@@ -291,7 +291,7 @@ check-tile-scan: $(TILE_SCAN_NETLIST) $(TILE_SIM)/cells_L.v $(TILE_SIM)/cells_SL
 check-tile-reset: $(TILE_RESET_NETLIST) $(TILE_SIM)/cells_L.v $(TILE_SIM)/cells_SL.v
 	$(call tile_file_list,$(TILE_SIM)/reset.f,$(TILE_RESET_NETLIST),scripts/tile_reset_tb.sv)
 	$(call gate_simulation,$(TILE_SIM)/reset.f,tile_reset_tb,$(TILE_SIM)/reset.log)
-	grep -E '^UNKNOWN' $(TILE_SIM)/reset.log | tee $(TILE_DIR)/reports/check_reset.txt
+	grep -E '^UNKNOWN' $(TILE_SIM)/reset.log | tee $(TILE_DIR)/reports/check_reset.txt; exit $${PIPESTATUS[0]}
 
 # $(call tile_clock,CORNER,LIBS)
 define tile_clock
