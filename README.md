@@ -108,7 +108,7 @@ whole sign-off runs compare against, renewed for the top's new layout.
 | Flat timing across the hierarchy, func and shift | >= 0 | | +6.8 ps setup SS, +10.6 ps hold FF | `make check-top` |
 | Sustained MACs per cycle (requirement 8) | >= 126 | | 127.57 | bench `test=workload` |
 | Row readout latency | <= 14 cycles | | 14 | bench `test=latency` |
-| SLVT share of cells | <= 25% | 4.6% | 11.4% | `scripts/vt_share.py` |
+| SLVT share of cells | <= 25% | 4.61% | 11.39% | tile: `make check-tile-vt` at `6f36b61` (runs/tile_slvt_check.rst); top: `make check-top`, release run |
 | Starting utilization of the tile | 54% | 54.2% | | floorplan report |
 | Top outline | 2:1 | | 411.480 x 205.740 um, 2.000:1 | `scripts/check_top_floorplan.tcl` |
 | Die area (locked at RTL freeze) | 5,060 um2 tile, 85,600 um2 top | 5,056 um2 | 84,658 um2 | sign-off, `goals` |
