@@ -82,7 +82,9 @@ Both resets are asynchronous inputs, active low. ``rst_n`` must be low for at
 least 8 ``clk`` cycles with ``clk`` running, and must also reset the cores' ends
 of the link, which must leave reset within 4 cycles of the block. ``ring_rst_n``
 must be low for at least 4 ``ring_clk`` cycles with ``ring_clk`` running, and
-the ring master sends nothing for 4 ring cycles after it rises.
+the ring master sends nothing for 4 ring cycles after it rises. At power-up,
+``rst_n`` must stay low until ``ring_rst_n`` has been low for 4 ``ring_clk``
+cycles with ``ring_clk`` running.
 
 4. Link and ring
 ================

@@ -131,8 +131,10 @@ unit, is discarded without effect.
 A beat leaves the queue at the edge that ends the cycle in which its engine
 takes it from the queue head, or in which it is discarded. The credit of a beat
 that leaves at edge ``d`` is sampled by the cores at edge ``d+2``, as a pulse of
-one cycle. A beat sampled at edge ``k`` that finds the queue empty and its
-engine free leaves at edge ``k+1``, so its credit is sampled at edge ``k+3``.
+one cycle. The unit counts the credit as held by the cores from edge ``d+1``,
+so a beat sampled at edge ``d+1`` or later may use it. A beat sampled at edge
+``k`` that finds the queue empty and its engine free leaves at edge ``k+1``, so
+its credit is sampled at edge ``k+3``.
 Credits are returned in the order in which they are owed, at most one per
 cycle. A credit that falls due in a cycle already taken by an earlier one, which
 happens only while the reset grant is given, is sampled at the first later edge
@@ -438,8 +440,8 @@ rows otherwise.
 
 A completion result has ``link_out_data`` all zero and the tag of its MAC. It is
 returned once the MAC's last product has been added, so a slice read sent after
-it sees every product. Its place among readout results of other commands is
-free.
+it sees every product. Completion results are returned in the order of their
+MACs, and their place among readout results of other commands is free.
 
 5.3 Flow control
 ----------------
@@ -456,9 +458,9 @@ MAC that asks for completion wait, and no result is lost or repeated.
 
 The ring is a daisy chain. A flit is transferred in each ring cycle in which
 ``ring_in_valid`` is high. The node registers the flit at its input pins and
-again at its output pins, so a flit sampled at ring edge ``k`` leaves on
-``ring_out_data`` from edge ``k+2``, in order except as section 6.4 says. The fields are given
-below.
+again at its output pins, so a flit sampled at ring edge ``k`` is driven on
+``ring_out_data`` after edge ``k+1`` and is sampled by the next node at edge
+``k+2``, in order except as section 6.4 says. The fields are given below.
 
 .. list-table::
    :header-rows: 1
@@ -598,6 +600,9 @@ its own domain. Its minimum length and its effect are given below.
        whose request had been raised is still taken by the compute domain
        when ``rst_n`` is not also asserted.
 
+At power-up, ``rst_n`` must stay low until ``ring_rst_n`` has been low for 4
+``ring_clk`` cycles with ``ring_clk`` running.
+
 ``rst_n`` also resets the cores' ends of the link, so neither end sends while
 the other is in reset. The two ends leave reset within 4 cycles of each other.
 When ``rst_n`` is first sampled high at edge ``r``, the 8 grant pulses of
@@ -607,8 +612,9 @@ that edge or at the next. When ``rst_n`` is first sampled low at edge ``f``,
 pulses sampled up to edge ``f+2`` follow section 3.1, and no pulse is sampled
 after that until the grant. The cores must send their first
 ``link_out_credit`` pulse no sooner than 8 cycles after their own reset ends,
-when the unit counts it in every order of release. Beats that arrive before
-the first credit, or without a credit, are discarded.
+when the unit counts it in every order of release. Beats sampled before edge
+``r+7``, or without a credit as the unit counts it (section 3.1), are
+discarded.
 
 After ``rst_n``, alone or together with ``ring_rst_n``, the reset table is in
 use. The compute domain takes a table only from a request that it has seen low
@@ -623,8 +629,9 @@ and of every later one, is exact.
 
 The ring node ignores flits while it is in reset and sends none. The master
 sends nothing to the ring until 4 ring cycles after ``ring_rst_n`` rises. A
-flit sent in the first two ring cycles after the rise is dropped, one in the
-third is either dropped or served, and every later one is served.
+flit sampled at the first or second ``ring_clk`` edge after the rise is
+dropped, one sampled at the third is either dropped or served, and every later
+one is served.
 
 8. Tile ports
 =============
