@@ -139,30 +139,44 @@ The block's supplies are ``VDD`` and ``VSS`` on its M9 mesh. The static drop
 inside the block is held to 2.0% of the supply, and that inside each tile to
 1.0%, with the supplies fed at the M9 straps. The cluster's grid must keep its
 own drop to the block's pins within the share that remains of the 3% limit.
-The block's drop is analysed with each M9 strap fed at four points 50 um
-apart along it (25, 75, 125 and 175 um from the south edge), so the
-cluster must feed every strap at least that densely. The budgets of the two
-levels take the whole 3% (2.0% in the top and 1.0% in each tile), and the
-measured drops are 1.14% in the top and 0.31% in a tile, so the cluster's
-grid may drop at most 1.55% to the block's straps while both levels stay at
-their measured figures.
+The block's drop is analysed with the supplies fed at the points below, and
+the cluster must feed at least those points: every third M9 strap of each
+net, 21.6 um apart, each at 25, 75, 125 and 175 um from the south edge. The
+fed ``VDD`` straps stand at 8.28 + 21.6k um from the west edge and the fed
+``VSS`` straps at 5.08 + 21.6k um, for k = 0 to 17, so the easternmost fed
+straps stand at 375.48 and 372.28 um. The straps east of them, up to
+408.28 um on the 411.48 um die, are fed through the mesh alone. The budgets
+of the two levels take the whole 3% (2.0% in the top and 1.0% in each
+tile), and the measured drops of release 2.0 are 1.40% in the top and 0.31%
+in a tile, so the cluster's grid may drop at most 1.29% to the block's
+straps while both levels stay at their measured figures.
 
 On the sustained workload of the testbench (outer products into one
 accumulator tile while row slices of another are read out), the block draws
-91.0 mW at TT, of which 75.1 mW are the four staging macros. The macros have
-a typical timing view only and no layout, so their power (6 mW per 256x128
-macro and 3.5 mW per 256x64 macro in the IR analysis), their timing and the
-drop around them are estimates.
+91.67 mW at TT. Of that, 75.11 mW are the hard macros as the sign-off counts
+them: the eight tiles at 5.51 mW each from the tile's own run (44.06 mW) and
+the four staging macros (31.05 mW). The staging macros have a typical
+timing view only and no layout, so their power (6 mW per 256x128 macro and
+3.5 mW per 256x64 macro in the IR analysis), their timing and the drop
+around them are estimates.
+
+These figures come from release 2.0's layout: the drops and the total power
+from its release run, and the shares of the power from a run of the
+sign-off's power and IR checks on the same layout, rebuilt from the
+committed files (run record of release 2.0, section 8).
 
 6. Test
 =======
 
 The block has sixteen scan chains from ``scan_in[k]`` to ``scan_out[k]``, which
 shift in ``shift`` mode at 10 ns with ``scan_en`` high. Chain 15 is clocked by
-``ring_clk`` and the others by ``clk``. The chains invert, because the scan
-flip-flops have an inverted output. Chain 14 holds 4,173 flip-flops and
-chain 15 holds 578, and chains 0 to 13 share the other 37,506, about 2,679
-each, 42,257 in all. The shift frequency is 100 MHz.
+``ring_clk`` and the others by ``clk``. Chain 14 holds 4,173 flip-flops and
+chain 15 holds 578, and chains 0 to 13 share the other 38,155, 2,724 to
+2,726 each, 42,906 in all. Chains 2, 4, 6, 8, 10, 11, 12 and 14 invert from
+``scan_in`` to ``scan_out``, and the others do not. These are the lengths and
+polarities that the project's scan check traced through the final netlists
+of release 2.0's layout and shifted through every chain (run record of
+release 2.0, section 8). The shift frequency is 100 MHz.
 
 7. Delivered files
 ==================

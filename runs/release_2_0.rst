@@ -249,3 +249,68 @@ idle pins, unused reads, the order of words or scan mode). One mutant fell in ``
   two-corner link hold margin, the RL-1 rule met by two commits and the
   seed-fixed ring phase.
 - Peak memory was measured for the whole run, not for each level.
+
+8. Figures for the integration notes
+====================================
+
+The integration notes' sections 5 and 6 give figures of this layout that the
+release run did not keep: the share of the power that the macros take, and
+the length and polarity of each scan chain. Both levels were rebuilt from the
+committed files at commit ``c4da38b`` (THREADS=8), whose design, constraints
+and layout scripts are those of ``cdca969``. The final DEFs have the release
+run's SHA-256 sums: ``c49c351c...`` for the tile and ``fd7500ad...`` for the
+top. On that layout:
+
+- ``make check-top`` passed (floorplan, SLVT 11.39%, channels, crossings,
+  clock, flat timing func SS +6.8 ps setup, scan shift, reset).
+- ``make signoff-tile``: ``SIGNOFF PASS mxu_tile: 28 passed``, whose report
+  the top's power check reads for the tiles.
+- ``signoff run signoff/mxu_top.toml --only power,ir`` passed both checks.
+  The top's sign-off configuration differed from ``c4da38b`` only in the
+  comment on the supply feed points, which the next commit renews.
+
+.. code-block:: text
+
+   power total   91.67 mW on the run test=workload, mode func, corner TT
+   macro power   75.111 mW: 8 x 5.507 mW mxu_tile (each tile's own run)
+                 = 44.058 mW, the four staging macros 31.053 mW
+   ir drop/VDD   1.3964 % (at most 2), 9.77 mV at
+                 u_stage_mem.g_bank[1].u_sram_b.u_macro (225.886, 81.648)
+   ir drop/VSS   1.3444 % (at most 2), 9.41 mV at rebuffer24848 (94.446, 60.48)
+   feeds         VDD at the 72 points of power.sources; VSS at the 72 points
+
+The staging macros' share is the sign-off's macro power less the tiles'. The
+feed points are every third M9 strap of each net, from x = 8.28 um (VDD)
+and 5.08 um (VSS) in steps of 21.6 um to 375.48 and 372.28 um, each at
+y = 25, 75, 125 and 175 um; the nine straps east of x = 375.48 um, up to
+408.28 um, have no feed point.
+
+The scan check (``make check-top``) traced and shifted every chain of the
+final netlists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chains
+     - Flip-flops each
+     - Polarity, ``scan_in`` to ``scan_out``
+   * - 0
+     - 2,724
+     - True
+   * - 2, 4, 6, 8, 10, 11, 12
+     - 2,725
+     - Inverted
+   * - 1, 3, 5, 7, 9, 13
+     - 2,726
+     - True
+   * - 14
+     - 4,173
+     - Inverted
+   * - 15 (``ring_clk``)
+     - 578
+     - True
+
+Chains 0 to 13 hold 38,155 flip-flops and the sixteen chains 42,906, all
+the scan flip-flops of the two netlists.
+

@@ -118,9 +118,11 @@ lib  = { slow = "$tile/mxu_tile_SS.lib", typical = "$tile/mxu_tile_TT.lib", fast
 # Power
 # ----------------------------------------------------------------------------
 
-# The supplies are fed at the M9 straps, as the integration notes state:
-# each strap at four points 50 um apart along its length, as the cluster's
-# bumps or grid above feed it.
+# The supplies are fed at the M9 straps, at the points that the integration
+# notes give the cluster: every third strap of each net, 21.6 um apart, from
+# x = 8.28 um (VDD) and 5.08 um (VSS) to 375.48 and 372.28 um, each at 25, 75,
+# 125 and 175 um from the south edge. The straps east of x = 375.48 um are fed
+# through the mesh alone.
 [power]
 sources.VDD = [
     ["M9", 8.28, 25.0], ["M9", 8.28, 75.0], ["M9", 8.28, 125.0], ["M9", 8.28, 175.0],
