@@ -256,8 +256,9 @@ idle pins, unused reads, the order of words or scan mode). One mutant fell in ``
 The integration notes' sections 5 and 6 give figures of this layout that the
 release run did not keep: the share of the power that the macros take, and
 the length and polarity of each scan chain. Both levels were rebuilt from the
-committed files at commit ``c4da38b`` (THREADS=8), whose design, constraints
-and layout scripts are those of ``cdca969``. The final DEFs have the release
+committed files (THREADS=8): the tile at ``f72fed0`` and the top at
+``c4da38b``, whose design, constraints and layout scripts are those of
+``cdca969``. The final DEFs have the release
 run's SHA-256 sums: ``c49c351c...`` for the tile and ``fd7500ad...`` for the
 top. On that layout:
 

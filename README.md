@@ -50,7 +50,15 @@ is release 1.3.
   for the cluster's hold timing of the link. Sign-off's own hold on those
   paths is positive (+23.1 ps at FF at the least).
 
-The commits after `cdca969` change only the README and the records.
+The commits after `cdca969` leave the design, its constraints and its
+layout scripts alone. They change the README, the records, the interface
+document, the specification and the integration notes, a comment of the
+top's sign-off configuration, and the recipes of the tile's SLVT and reset
+checks, which now return their checkers' status (`6f36b61`,
+runs/tile_slvt_check.rst). Both levels, rebuilt from the committed files
+between `f72fed0` and `c4da38b`, give the release run's final DEFs; on them
+`make check-tile` and `make check-top` passed and the tile's whole sign-off gave `SIGNOFF PASS
+mxu_tile: 28 passed` (runs/release_2_0.rst, section 8).
 
 Releases 1.0 to 1.3 are commits `e3a902c`, `b097630`, `a1ec717` and
 `bef294f`. Release 1.3 rebuilds from its own commit as described under
