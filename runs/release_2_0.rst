@@ -118,7 +118,7 @@ excerpt of this run beside this record.
    * - ``make signoff``
      - exit 0 after 6,000 s; peak memory 39.9 GiB of 47.2 GiB
    * - ``make handoff check-handoff``
-     - ``check-handoff: FAIL``: 19 of its 22 reports pass, and the top's three timing views give the link inputs' hold 51 to 79 ps more slack than sign-off, beyond the check's tolerance
+     - ``check-handoff: FAIL``: 18 of its 22 reports pass. The top's three timing views give the link inputs' hold 51 to 79 ps more slack than sign-off, beyond the check's tolerance, and the top's func constraints at SS read back a worst setup 6.3 ps under sign-off's, beyond their 5 ps
    * - Final DEFs (SHA-256)
      - tile ``c49c351c...`` (release 1.3's), top ``fd7500ad...``
 
@@ -137,10 +137,22 @@ view optimistic):
    link_in_valid        hold           77.0       26.1       50.9  out of tolerance
    link_in_data[255]    hold           74.0       23.1       50.9  out of tolerance
 
-Setup of the same ports stays within it (44.0 ps at SS, 21.4 ps at FF), and
-the constraints, parasitics and layout reports pass. The cause was not
-found in this run; the views are written as in release 1.3, whose check
-passed, so the change lies in the new top's clock or link input paths.
+Setup of the same ports stays within it (44.0 ps at SS, 21.4 ps at FF).
+The cause was not found in this run; the views are written as in release
+1.3, whose check passed, so the change lies in the new top's clock or link
+input paths.
+
+The fourth failing report is the read-back of the top's ``func``
+constraints at SS. Read with its netlist and the sign-off's extraction,
+without the sign-off's helper, the hand-off file gives a worst setup slack
+of +5.3 ps against the sign-off's +11.55 ps, 6.3 ps apart against a
+tolerance of 5 ps. The file names ``u_link_tx.link_out_data[101]$_DFF_P_/CLK``
+(arrival 437.3 ps) as the budgets' reference register, where the sign-off
+took ``u_cmd_seq.u_slice.slot_data[153]$_DFF_P_/CLK`` (432.8 ps), so every
+link budget starts 4.5 ps later. The parasitics, the layout and the other
+eleven constraint reports pass. An earlier version of this record and of
+the README counted that report as passing (19 of 22); the release run's
+excerpt shows it failing.
 
 The CI script ran on the same commit from a fresh clone with an empty HOME,
 beside the release run: 14 passed, 0 failed, in 1,165 s. Its new steps
@@ -314,4 +326,20 @@ final netlists:
 
 Chains 0 to 13 hold 38,155 flip-flops and the sixteen chains 42,906, all
 the scan flip-flops of the two netlists.
+
+``make handoff check-handoff`` ran again on the rebuilt layout, against a
+sign-off run of the top's ``slack``, ``clocks`` and ``electrical`` checks
+(setup +11.55 ps, hold +9.97 ps, as in the release run) and the tile's whole
+sign-off run above. It ended in ``check-handoff: FAIL`` with the same four
+reports failing and the same figures to the tenth of a picosecond. The top's
+timing views of that run are written one corner to a session, and they
+differ by corner as they should: the hold arc of ``link_in_valid`` at its
+smallest input transition is 239.2 ps at SS, 195.3 ps at TT and 168.1 ps at
+FF. So the slow corner's delays do not reach the fast view. In the
+sign-off's own hold path of ``link_in_valid`` at SS, the input runs
+through five hold buffers (about 160 ps) to ``u_link_rx.beat_valid``. The
+reference register's clock and the port register's share the ``clk`` pin
+and four buffers, and the sign-off gives no clock reconvergence credit on
+any path that its reports list (0.0 on each), so the derate counts on the
+shared part of both clocks. These are readings, not yet a diagnosis.
 

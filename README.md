@@ -41,14 +41,19 @@ is release 1.3.
   and its peak memory, measured around `make signoff`, was 39.9 GiB of 47.2
   GiB. CI on the same commit passed 14 of 14 steps in 1,165 s.
 - Open: `make handoff check-handoff` then ended in `check-handoff: FAIL`.
-  19 of its 22 reports pass, the constraints of both levels and modes
-  among them, but the top's three timing views give five link input hold
-  arcs (`link_in_valid`, `link_in_cmd[31]`, `link_in_data[0]`,
+  18 of its 22 reports pass. The top's three timing views give five link
+  input hold arcs (`link_in_valid`, `link_in_cmd[31]`, `link_in_data[0]`,
   `link_in_data[255]`, `link_out_credit`) 51 to 79 ps more slack than
   sign-off, beyond the check's tolerance of 15% of the clock insertion plus
   10 ps by 1 to 4 ps. The view is optimistic there, so it is not yet fit
   for the cluster's hold timing of the link. Sign-off's own hold on those
-  paths is positive (+23.1 ps at FF at the least).
+  paths is positive (+23.1 ps at FF at the least). And the top's `func`
+  constraints at SS, read back without the sign-off's helper, give a worst
+  setup slack 6.3 ps under the sign-off's (+5.3 against +11.55 ps, with a
+  tolerance of 5 ps), because the hand-off file names another register as
+  the link budgets' reference than the sign-off took (4.5 ps later). The
+  README had counted that report as passing. A rebuild of the same layout
+  gave the same four failures (runs/release_2_0.rst, sections 4 and 8).
 
 The commits after `cdca969` leave the design, its constraints and its
 layout scripts alone. They change the README, the records, the interface
