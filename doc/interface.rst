@@ -598,7 +598,9 @@ its own domain. Its minimum length and its effect are given below.
      - Sets the working table to the reset table, ends any transfer on the
        ring side and drops a held commit without returning it. A transfer
        whose request had been raised is still taken by the compute domain
-       when ``rst_n`` is not also asserted.
+       when ``rst_n`` is not also asserted. The ring side acts on the reset
+       at the third ``ring_clk`` edge after the pin falls, so a commit
+       sampled before the fall can still raise its request.
 
 At power-up, ``rst_n`` must stay low until ``ring_rst_n`` has been low for 4
 ``ring_clk`` cycles with ``ring_clk`` running.
@@ -617,15 +619,18 @@ when the unit counts it in every order of release. Beats sampled before edge
 discarded.
 
 After ``rst_n``, alone or together with ``ring_rst_n``, the reset table is in
-use. The compute domain takes a table only from a request that it has seen low
-at least once since it left reset. A request that is already high when the
-compute domain leaves reset is therefore acknowledged but never taken, and its
-commit returns with status 2, or is dropped if ``ring_rst_n`` is asserted as
-well. A commit that returned with status 1 before ``rst_n`` rose, or within 4
-ring cycles after it rose, may have been undone by the reset, because the two
-domains see the reset at different times. The master therefore commits again
-once ``rst_n`` has been high for 4 ring cycles, and the status of that commit,
-and of every later one, is exact.
+use. If ``rst_n`` rises less than 2 ``ring_clk`` cycles after ``ring_rst_n``
+falls, a commit that the node sampled before ``ring_rst_n`` fell can raise its
+request after the compute domain has left reset. Its table is then taken,
+although ``ring_rst_n`` drops its return. The compute domain takes a table only
+from a request that it has seen low at least once since it left reset. A
+request that is already high when the compute domain leaves reset is therefore
+acknowledged but never taken, and its commit returns with status 2, or is
+dropped if ``ring_rst_n`` is asserted as well. A commit that returned with
+status 1 before ``rst_n`` rose, or within 4 ring cycles after it rose, may have
+been undone by the reset, because the two domains see the reset at different
+times. The master therefore commits again once ``rst_n`` has been high for 4
+ring cycles, and the status of that commit, and of every later one, is exact.
 
 The ring node ignores flits while it is in reset and sends none. The master
 sends nothing to the ring until 4 ring cycles after ``ring_rst_n`` rises. A

@@ -381,9 +381,10 @@ the synchronized request is seen low, and a table is loaded only when the
 request rises while the flag is clear. A request that is already high when the
 compute domain leaves reset is therefore acknowledged but never loaded, and
 the reset table stays in use. Its commit returns with status 2 unless a ring
-reset drops it. This covers both resets during a transfer. At power-up the
-request is defined only once ``ring_rst_n`` has acted, so ``rst_n`` is
-released after it (interface document, section 7).
+reset drops it. This covers both resets during a transfer whose request rose
+before the compute domain left reset. At power-up the request is defined only
+once ``ring_rst_n`` has acted, so ``rst_n`` is released after it (interface
+document, section 7).
 
 The scaler makes the shadow copy active when the first values of the next slice
 read enter it, and the table's entries travel with each value through the
