@@ -11,18 +11,21 @@ HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST.txt
 
 STA            ?= sta
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
-HANDOFF_SIGNOFF = build/signoff_top_full
+HANDOFF_SIGNOFF = $(TOP_SIGNOFF)
 HANDOFF_TILE_SIGNOFF = build/signoff_tile_final
 # The constraints are read back with the sign-off's own parasitics, so that
-# only the constraints differ. Hold from an input port still differs by up to
-# 3.5 ps (the timing engines take the reference register's latency for a hold
-# launch slightly differently).
+# only the constraints differ. On release 2.0's layout the worst slacks and
+# reference arrivals then agree within 0.5 ps.
 SDC_TOLERANCE_PS ?= 5
 CHECK_TIMEOUT  ?= 1200
 CHECK_THREADS  ?= 4
 
-# The tile's final stage writes its parasitics with the database.
-$(TILE_DIR)/12_final.spef: $(TILE_DIR)/12_final.odb ;
+# The parasitics of the hand-off are the whole sign-offs' extraction, in
+# which the vias have resistance, so that the files, the top's views and the
+# resolved constraints agree with the figures that were signed off. The
+# tile's views stay those that the top was laid out and signed off with.
+$(HANDOFF_TILE_SIGNOFF)/parasitics/%.spef:
+	@echo "$@ is missing: the hand-off needs the whole sign-off of the tile (make signoff-tile)"; false
 
 # ============================================================================
 # Files
@@ -69,8 +72,8 @@ $(eval $(call handoff_copy,$(HANDOFF_TILE_DIR)/mxu_tile.gds,$(TILE_GDS),gds-tile
 $(eval $(call handoff_copy,$(HANDOFF_TILE_DIR)/mxu_tile.lef,$(TILE_LEF),views-tile SS))
 $(eval $(call handoff_copy,$(HANDOFF_TILE_DIR)/mxu_tile.v,$(TILE_DIR)/12_final.v,stage 12_final))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TILE_DIR)/mxu_tile_$(corner).lib,$(TILE_VIEWS)/mxu_tile_$(corner).lib,views-tile $(corner))))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TILE_DIR)/mxu_tile_$(corner).spef,$(TILE_DIR)/12_final.spef,stage 12_final)))
-$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,mxu_tile,$(mode),$(corner),$(call handoff_std_libs,$(corner)),$(TILE_DIR)/12_final.odb $(TILE_DIR)/12_final.spef))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TILE_DIR)/mxu_tile_$(corner).spef,$(HANDOFF_TILE_SIGNOFF)/parasitics/$(corner).spef,signoff-tile)))
+$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,mxu_tile,$(mode),$(corner),$(call handoff_std_libs,$(corner)),$(TILE_DIR)/12_final.odb $(HANDOFF_TILE_SIGNOFF)/parasitics/$(corner).spef))))
 
 # ----------------------------------------------------------------------------
 # Top
@@ -80,22 +83,24 @@ $(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top.gds,$(TOP_GDS),gds-top))
 $(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top.lef,$(TOP_VIEW_LEF),views-top SS))
 $(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top.v,$(TOP_FINAL_V),stage 12_final))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top_$(corner).lib,$(TOP_VIEWS)/mxu_top_$(corner).lib,views-top $(corner))))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top_$(corner).spef,$(TOP_FINAL_SPEF),stage 12_final)))
-$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,mxu_top,$(mode),$(corner),$(call handoff_top_libs,$(corner)),$(TOP_BUILD)/12_final.odb $(TOP_FINAL_SPEF)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TOP_DIR)/mxu_top_$(corner).spef,$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef,signoff-top)))
+$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,mxu_top,$(mode),$(corner),$(call handoff_top_libs,$(corner)),$(TOP_BUILD)/12_final.odb $(HANDOFF_SIGNOFF)/parasitics/$(corner).spef))))
 
 # ============================================================================
 # Manifest
 # ============================================================================
 
-# The extraction rules of the kit hold a single process corner, so every
-# corner's parasitics are the one extraction of the final stage, copied
-# under each corner's name. The manifest says so.
+# The extraction rules of the kit hold a single process corner, so the
+# sign-off's parasitics are one extraction under each corner's name. The
+# manifest says so.
 $(HANDOFF_MANIFEST): $(HANDOFF_FILES) FORCE
 	@{ printf '%s\n' 'Orchid-MXU hand-off' '' \
 	    "commit  $$(git describe --always --dirty)" '' \
-	    'The parasitics of SS, TT and FF are one extraction, because the kit'"'"'s' \
-	    'extraction rules hold a single process corner. The files of a level are' \
-	    'therefore equal.' ''; \
+	    'The parasitics of SS, TT and FF are the sign-off'"'"'s extraction, one for' \
+	    'all three, because the kit'"'"'s extraction rules hold a single process' \
+	    'corner. The files of a level are therefore equal. The top'"'"'s timing views' \
+	    'are written from them, and the tile'"'"'s views are those that the top was' \
+	    'laid out and signed off with.' ''; \
 	  printf '%-28s %-18s %s\n' file step sha256; \
 	  $(foreach file,$(HANDOFF_FILES),printf '%-28s %-18s %s\n' '$(patsubst $(HANDOFF_DIR)/%,%,$(file))' \
 	    '$(handoff_step.$(file))' "$$(sha256sum $(file) | cut -d ' ' -f 1)";) \

@@ -224,21 +224,29 @@ gds-top: $(TOP_GDS) $(TOP_BUILD)/reports/12_final.png
 
 # One session for each corner, as for the tile, from constraints without
 # drivers, loads, uncertainty or derates. The abstract comes with the slow
-# view.
+# view. The parasitics are the whole sign-off's extraction of the final top.
+# The layout's own extraction gives the vias no resistance (the kit's LEF
+# has none), so views written from it had the clock 15 to 19 ps early at the
+# link input registers, and their hold arcs were out of the hand-off check's
+# tolerance.
+TOP_SIGNOFF  = build/signoff_top_full
 TOP_VIEWS    = $(TOP_BUILD)/views
 TOP_VIEW_LEF = $(TOP_VIEWS)/mxu_top.lef
 TOP_VIEW_SDC = constraints/mxu_top_view.sdc
 top_view_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS) $(SRAM_LIBS) $(TILE_FINAL_DIR)/mxu_tile_SS.lib,$(if $(filter FF,$(1)),$(TOP_FAST_LIBS) $(SRAM_LIBS) $(TILE_FINAL_DIR)/mxu_tile_FF.lib,$(TILE_TYPICAL_LIBS) $(SRAM_LIBS) $(TILE_FINAL_DIR)/mxu_tile_TT.lib))
 
-$(TOP_VIEWS)/mxu_top_%.lib: $(TOP_BUILD)/12_final.odb flow/top/views.tcl $(TOP_VIEW_SDC) \
-                            | $(SLOW_LIBS) $(TOP_FAST_LIBS) $(TILE_TYPICAL_LIBS)
+$(TOP_VIEWS)/mxu_top_%.lib: $(TOP_BUILD)/12_final.odb $(TOP_SIGNOFF)/parasitics/%.spef flow/top/views.tcl \
+                            $(TOP_VIEW_SDC) | $(SLOW_LIBS) $(TOP_FAST_LIBS) $(TILE_TYPICAL_LIBS)
 	@mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_INPUT=$(TOP_BUILD)/12_final.odb VIEW_CORNER=$* VIEW_DIR=$(@D) \
-	  VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SPEF=$(TOP_BUILD)/12_final.spef VIEW_LIBS="$(call top_view_libs,$*)" \
+	  VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SPEF=$(TOP_SIGNOFF)/parasitics/$*.spef VIEW_LIBS="$(call top_view_libs,$*)" \
 	  VIEW_LEF=$(if $(filter SS,$*),$(TOP_VIEW_LEF)) \
 	  $(call layout,flow/top/views.tcl,$(TOP_BUILD)/logs/views_$*.log)
 
 $(TOP_VIEW_LEF): $(TOP_VIEWS)/mxu_top_SS.lib
+
+$(TOP_SIGNOFF)/parasitics/%.spef:
+	@echo "$@ is missing: the views need the whole sign-off of the top (make signoff-top)"; false
 
 .PHONY: views-top
 views-top: $(TOP_VIEW_LEF) $(foreach corner,SS TT FF,$(TOP_VIEWS)/mxu_top_$(corner).lib)
@@ -358,7 +366,7 @@ signoff_top = timeout $(TOP_SIGNOFF_TIMEOUT) signoff run signoff/mxu_top.toml -j
 
 .PHONY: signoff-top signoff-top-nodrc signoff-top-drc signoff-top-timing
 signoff-top: $(TOP_GDS)
-	$(signoff_top) --out build/signoff_top_full
+	$(signoff_top) --out $(TOP_SIGNOFF)
 
 signoff-top-nodrc: $(TOP_GDS)
 	$(signoff_top) --only $(subst $(space),$(comma),$(strip $(TOP_SIGNOFF_CHECKS))) --out build/signoff_top_nodrc
