@@ -32,16 +32,17 @@ $(HANDOFF_TILE_SIGNOFF)/parasitics/%.spef:
 # ============================================================================
 
 # Each file is a copy of a final database or view, and keeps the make step
-# that built it for the manifest.
+# that built it for the manifest. A copy is compared on every run, because a
+# source can change its path or content without being newer than the copy.
 HANDOFF_FILES =
 
 # $(call handoff_copy,DESTINATION,SOURCE,STEP)
 define handoff_copy
 HANDOFF_FILES += $(1)
 handoff_step.$(1) := $(3)
-$(1): $(2)
+$(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	@cmp -s $$< $$@ || { echo "cp $$< $$@"; cp $$< $$@; }
 endef
 
 # The standard cells are read from the copies whose clock gates pass the

@@ -43,16 +43,26 @@ if {[llength $counts] != 2 || [lindex $counts 0] != [llength $unannotated]
 
 # A driver that is left open, or whose net reaches no load, has no wire to
 # extract, so it is listed with that reason and passes. Every other gap
-# fails.
+# fails. A driver is a cell's output pin or an input port of the level, such
+# as an unused bit of a bus.
 set failures {}
 set unloaded {}
 foreach name $unannotated {
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        lappend failures "$name: unannotated, and no such pin"
-        continue
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } else {
+        set port [get_ports -quiet $name]
+        if {$port eq "" || [get_property $port direction] ni {input bidirect}} {
+            lappend failures "$name: unannotated, and no such pin or input port"
+            continue
+        }
+        set net [get_nets -quiet $name]
+        if {$net ne "" && [get_full_name $port] ni [lmap other [get_ports -quiet -of_objects $net] {get_full_name $other}]} {
+            lappend failures "$name: unannotated input port, and its net is not found by its name"
+            continue
+        }
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {$net in {"" NULL}} {
         lappend unloaded "$name open"
         continue
