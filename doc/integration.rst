@@ -18,10 +18,10 @@ give them. The top's views are written from the sign-off's extraction of the
 final layout. Under the sign-off's port budgets and without a derate, their
 link input arcs give 35 to 63 ps more setup and hold slack than the sign-off,
 which derates every cell and net by 5% each way, and their output arcs agree
-with it within 2 ps (section 7, and the run record of the hand-off's
-extraction). The views hold the port arcs of both clocks, with ``scan_en`` free
-so that the scan arcs are present for the shift mode. The abstract gives the M9
-straps as the pins of ``VDD`` and ``VSS``.
+with it within 2 ps (section 7, and the run record of the hand-off check and
+the extraction). The views hold the port arcs of both clocks, with ``scan_en``
+free so that the scan arcs are present for the shift mode. The abstract gives
+the M9 straps as the pins of ``VDD`` and ``VSS``.
 
 The block's clock gates are the kit's ``ICG`` cells. Their Liberty clock arcs
 hold only while the enable or the test enable is not held at a constant, so
@@ -189,17 +189,17 @@ release 2.0, section 8). The shift frequency is 100 MHz.
 ``make handoff`` writes every file below into ``build/handoff``, with a
 manifest that gives each file's make step, checksum and commit: for the top,
 the merged GDS (tiles included, the staging macros as empty cells), the LEF
-abstract, Liberty at SS, TT and FF, the final netlist, SPEF under each
-corner's name and the SDC of each mode at each corner; for the tile, the same
-set. The SPEF files are the whole sign-off's extraction of each level, in
-which the vias have resistance. The kit's extraction rules have one process
-corner, so the three SPEF files of a level are equal. The top's Liberty views
-are written from that extraction. The tile's views are those that the top was
-laid out and signed off with, written from the layout's own extraction, which
-gives the vias no resistance. Written from the sign-off's extraction instead,
-the tile's hold arcs move by -2.8 to +4.5 ps at FF and by -6.9 to +10.1 ps at
-SS, and its clock-to-output arcs by -3.4 to +0.7 ps, as means over each arc's
-table (run record of the hand-off's extraction).
+abstract, Liberty at SS, TT and FF, the final netlist, SPEF under each corner's
+name and the SDC of each mode at each corner; for the tile, the same set. The
+SPEF files are the whole sign-off's extraction of each level, in which the vias
+have resistance. The kit's extraction rules have one process corner, so the
+three SPEF files of a level are equal. The top's Liberty views are written from
+that extraction. The tile's views are those that the top was laid out and
+signed off with, written from the layout's own extraction, which gives the vias
+no resistance. Written from the sign-off's extraction instead, the tile's hold
+arcs move by -2.8 to +4.5 ps at FF and by -6.9 to +10.1 ps at SS, and its
+clock-to-output arcs by -3.4 to +0.7 ps, as means over each arc's table (run
+record of the hand-off check and the extraction).
 
 The project's mode constraints take the port budgets from the layout's mean
 clock arrival through a helper of the sign-off command, which picks the

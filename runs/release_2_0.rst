@@ -343,3 +343,9 @@ and four buffers, and the sign-off gives no clock reconvergence credit on
 any path that its reports list (0.0 on each), so the derate counts on the
 shared part of both clocks. These are readings, not yet a diagnosis.
 
+
+The cause was found afterwards: the views and the resolved constraints were
+written from the layout's own extraction, which gives the vias no
+resistance, where the sign-off's extraction does. The record of the hand-off
+check and the extraction gives the diagnosis, the fix and the hand-off that
+then passed.

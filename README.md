@@ -27,43 +27,39 @@ demand of the same top is drawn in runs/top_route_map.png.
 
 ## Status
 
-Release 2.0 is signed off at commit `cdca969` but not yet declared, because
-its hand-off check fails (runs/release_2_0.rst, verdict lines in
-runs/release_2_0_excerpt.txt). Until it is declared, the delivered design
-is release 1.3.
+Release 2.0 is commit `5ef10e4`. Its layout is the one signed off at
+`cdca969`, and its hand-off check, which failed there, now passes
+(runs/handoff_extraction.rst, verdict lines in
+runs/handoff_extraction_excerpt.txt).
 
-- Closed: from a fresh clone of `cdca969` beside a copy of the locked
+- Closed: from a fresh clone of `5ef10e4` beside a copy of the locked
   files, one `make signoff` at THREADS=8 ran to the end in one go, with the
   lock and record checks counted and no `--record`: `SIGNOFF PASS mxu_tile:
   28 passed` and `SIGNOFF PASS mxu_top: 31 passed`, and every own check of
-  the tile and the top passed. The tile's final DEF keeps its SHA-256
-  (`c49c351c...`), and the top's is `fd7500ad...`. The run took 6,000 s,
-  and its peak memory, measured around `make signoff`, was 39.9 GiB of 47.2
-  GiB. CI on the same commit passed 14 of 14 steps in 1,165 s.
-- Open: `make handoff check-handoff` then ended in `check-handoff: FAIL`.
-  18 of its 22 reports pass. The top's three timing views give five link
-  input hold arcs (`link_in_valid`, `link_in_cmd[31]`, `link_in_data[0]`,
-  `link_in_data[255]`, `link_out_credit`) 51 to 79 ps more slack than
-  sign-off, beyond the check's tolerance of 15% of the clock insertion plus
-  10 ps by 1 to 4 ps. The view is optimistic there, so it is not yet fit
-  for the cluster's hold timing of the link. Sign-off's own hold on those
-  paths is positive (+23.1 ps at FF at the least). And the top's `func`
-  constraints at SS, read back without the sign-off's helper, give a worst
-  setup slack 6.3 ps under the sign-off's (+5.3 against +11.55 ps, with a
-  tolerance of 5 ps), because the hand-off file names another register as
-  the link budgets' reference than the sign-off took (4.5 ps later). The
-  README had counted that report as passing. A rebuild of the same layout
-  gave the same four failures (runs/release_2_0.rst, sections 4 and 8).
+  the tile and the top passed. The final DEFs are release 2.0's
+  (`c49c351c...` for the tile, `fd7500ad...` for the top). The run took
+  4,635 s, with a peak of 40.6 GiB in use of 47.2 GiB. `make handoff
+  check-handoff` then passed all 22 reports in 462 s. CI on the same commit
+  passed 14 of 14 steps in 944 s.
+- Closed: the hand-off's failures at `cdca969`. The top's timing views and
+  resolved constraints had been written from the layout's own extraction,
+  which gives the vias no resistance. The clock reached the link registers
+  about 15 ps earlier than in the sign-off's extraction (12.6 ps of it from
+  the vias at FF), so the views' link input hold arcs were out of tolerance
+  and the SS constraints named another reference register. They
+  now come from the sign-off's extraction, as do the hand-off's SPEF files.
+  The parasitics report then met unused input ports without a net, which it
+  now lists as open, and the hand-off renews a copy whenever its source
+  differs.
 
 The commits after `cdca969` leave the design, its constraints and its
 layout scripts alone. They change the README, the records, the interface
 document, the specification and the integration notes, a comment of the
-top's sign-off configuration, and the recipes of the tile's SLVT and reset
+top's sign-off configuration, the recipes of the tile's SLVT and reset
 checks, which now return their checkers' status (`6f36b61`,
-runs/tile_slvt_check.rst). Both levels, rebuilt from the committed files
-between `f72fed0` and `c4da38b`, give the release run's final DEFs; on them
-`make check-tile` and `make check-top` passed and the tile's whole sign-off gave `SIGNOFF PASS
-mxu_tile: 28 passed` (runs/release_2_0.rst, section 8).
+runs/tile_slvt_check.rst), and the hand-off's make rules and its
+parasitics check (`b77cb8f`, `5ef10e4`). Release 2.0's sign-off run at
+`cdca969` is recorded in runs/release_2_0.rst.
 
 Releases 1.0 to 1.3 are commits `e3a902c`, `b097630`, `a1ec717` and
 `bef294f`. Release 1.3 rebuilds from its own commit as described under
@@ -91,12 +87,22 @@ What stays open is listed in `signoff/pending` and in the run records.
   `test=reset_ring`, and the design took neither; the status check of the
   both-resets cases with the request open has not been seen to fail by
   itself. The ring phase of each run is fixed by its seed.
-- The hand-off parasitics are the flow's own extraction, one for all three
-  corners, and the flow repairs hold with both corners loaded, so the link
-  inputs carry a further hold margin of 9 ps in the flow.
+- The layout's own extraction gives the vias no resistance, and the
+  sign-off's does. The hand-off carries the sign-off's extraction, one for
+  all three corners, and the top's views are written from it. The tile's
+  views, which the top's layout and sign-off read, the flow's repairs and
+  flat timing still read the layout's. Written from the tile's sign-off
+  extraction, the tile's hold arcs would move by up to +4.5 ps at FF and
+  +10.1 ps at SS (runs/handoff_extraction.rst, section 6). The flow repairs
+  hold with both corners loaded, so the link inputs carry a further hold
+  margin of 9 ps in the flow.
+- The timing views carry no derate. Their link input arcs give 35 to 63 ps
+  more slack than the sign-off under its port budgets, which the cluster's
+  derate must cover (integration notes).
 - Flat timing across the hierarchy leaves +6.8 ps of setup at SS in
   `func`, and the sign-off +11.5 ps: the exit and entry buffers of the nets
-  across the cluster take part of release 1.3's margin.
+  across the cluster take part of release 1.3's margin. Read with both
+  sign-off extractions, flat timing gives +13.3 ps.
 - The zone rules of the layout name registers of the RTL by pattern; a
   renamed register falls back to the vote of its neighbours
   (runs/top_outline_2_0.rst, section 4).
@@ -109,8 +115,10 @@ with the run that measured it. The figures come from the release run of
 release 2.0, commit `cdca969` (runs/release_2_0.rst): from a fresh clone
 beside a copy of the locked files, one `make signoff` rebuilt the tile and
 the top and ran their whole sign-off runs, DRC included, and the project's
-own checks on the same layouts. The tile's figures are unchanged from release
-1.3, whose layout it keeps. `runs/signoff.csv` holds the figures that the
+own checks on the same layouts. The release run of commit `5ef10e4`
+rebuilt the same final DEFs and gave the same verdicts
+(runs/handoff_extraction.rst, section 5). The tile's figures are unchanged
+from release 1.3, whose layout it keeps. `runs/signoff.csv` holds the figures that the
 whole sign-off runs compare against, renewed for the top's new layout.
 
 | Target | Limit | Tile | Top | Run |
@@ -184,9 +192,9 @@ and its records; figures that its records do not keep are marked so.
 | SLVT share of the top | 12.21% | 11.39% | `scripts/vt_share.py` |
 | Cells, synthesized and placed | 25,090, 40,795 | 26,665, 46,448 | synthesis, final stage report |
 | Row latency, MACs per cycle | 14, 127.57 | 14, 127.57 | bench |
-| CI (`.ci/run`, fresh clone, empty HOME) | 1,348 s | 1,165 s | CI trial |
-| `make signoff`, wall time | 10,824 s (three levels) | 6,000 s (two levels) | release run |
-| Peak memory of `make signoff` | 41.2 GiB | 39.9 GiB | `scripts/peak_memory.py` |
+| CI (`.ci/run`, fresh clone, empty HOME) | 1,348 s | 1,165 s at `cdca969`, 944 s at `5ef10e4` | CI trial |
+| `make signoff`, wall time | 10,824 s (three levels) | 6,000 s at `cdca969`, 4,635 s at `5ef10e4` (two levels) | release runs |
+| Peak memory of `make signoff` | 41.2 GiB | 39.9 GiB at `cdca969`, 40.6 GiB at `5ef10e4` | `scripts/peak_memory.py` |
 
 ## Release 1.3
 
@@ -333,8 +341,9 @@ floorplan, scan shift through every chain, the four-state reset check, flat
 timing across the hierarchy, SLVT share, channel widths, the nets across
 each staging macro, clock skew and insertion delay. `make equiv-top-release`
 proves the top's RTL, less the use of its east copy of the slice write
-state, equal to release 1.2's patched RTL, and `make handoff check-handoff`
-builds the hand-off and reads it back.
+state, equal to release 1.2's patched RTL, and `make handoff check-handoff`,
+run after `make signoff` because it takes the whole sign-off runs'
+extraction, builds the hand-off and reads it back.
 
 Release 1.3 rebuilds from its own commit: `git checkout bef294f`, then
 `make signoff` and `make handoff check-handoff` as its README says. Its
